@@ -13,11 +13,16 @@ include model/protocol/model.mk
 include flow/own.mk
 
 
-.PHONY: ci
+.PHONY: ci signoff
 
 # what CI runs on every landing
 ci:
 	scripts/ci.sh
+
+# both levels to GDS, signoff at each level, the own checks and a summary
+# (build/signoff/summary.txt)
+signoff:
+	scripts/signoff_all.sh
 
 # layout pictures for the documents; doc/images/*.png are made here
 .PHONY: images

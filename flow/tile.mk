@@ -127,11 +127,9 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_LOGS)/gds.log 2>&1 || { tail -20 $(TILE_LOGS)/gds.log; exit 1; }
 	grep -E 'ERROR|All LEF cells' $(TILE_LOGS)/gds.log
 
-# picture of the routed tile; the GUI draws it off screen
+# picture of the routed tile, from its DEF
 tile-image: $(TILE_BUILD)/6_final.odb
-	mkdir -p $(TILE_LOGS)
-	QT_QPA_PLATFORM=offscreen openroad -no_init -threads 1 flow/tile/image.tcl > $(TILE_LOGS)/image.log 2>&1 \
-	  || { tail -20 $(TILE_LOGS)/image.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_image.py $(TILE_BUILD)/6_final.def doc/images/tile_routed.png
 
 # static IR estimate on the placed tile
 tile-ir: $(TILE_BUILD)/5_place.odb

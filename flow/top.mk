@@ -106,14 +106,14 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/final.stamp
 
 # GDS from the DEF, with the kit's cells and the tile as instances and the
 # platform's layer map. The technology file's LEF paths count from the DEF's
-# folder. The tile's own GDS fills its instances once it exists.
+# folder. The tile's own GDS fills its instances, so it is built first.
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_KIT_LEF := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_KIT_GDS := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_TILE_GDS := $(wildcard $(ROOT)/build/tile/6_final.gds)
+TOP_TILE_GDS := $(ROOT)/$(TILE_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_TILE_GDS)
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --lef-files $(TOP_KIT_LEF) $(TOP_TILE_LEF)
 	/usr/bin/time -f 'gds elapsed %e s, peak %M kB' -a -o $(TOP_LOGS)/times.txt \

@@ -43,8 +43,9 @@ Fix
 The clock stage now swaps every clock gate to ``ICGx2_ASAP7_75t_SL`` before
 the tree, builds the tree from SLVT buffers (BUFx4, BUFx8 and BUFx12f, with a
 BUFx16f root), repairs hold with a 6 ps margin and lets hold repair insert up
-to 40% of the cell count. The tree's 1,052 buffers and 390 gates add about
-7% to the SLVT count.
+to 40% of the cell count. The tree's 1,052 buffers and 390 gates raise the
+SLVT share from 9.3% of the cells after placement to 14.3% in the routed
+tile, against the limit of 32%.
 
 ==================================  =================  =================
 figure (placement parasitics)       first tree         SLVT tree
@@ -61,6 +62,11 @@ setup WNS / hold WNS after repair   n/a                +5.0 / +6.0 ps
 All hold buffers are BUFx2_ASAP7_75t_R, which the resizer rates best for
 delay per area. They add about 300 um2, so the tile's cells cover about 61%
 of the L after the tree, against 51.6% after placement.
+
+Both columns come from a placement with the ring pins on M4 and M6. After
+the ring pins moved to M4 alone, the same stage gave -13.1 ps and -45.6 ps
+after the tree, 2,268 hold endpoints, 3,483 hold buffers and 1,069 clock
+buffers, and +5.9 ps for both setup and hold after repair.
 
 Not done
 --------

@@ -75,6 +75,10 @@ set hold_margin 6
 set hold_buffer_percent 40
 
 # Routing
+# Setup reads about 10 ps worse on extracted wires than on global-route
+# estimates at the ring outputs, so repair after global route keeps more.
+set route_setup_margin 15
+
 # Global route takes capacity off the lower layers, where every cell pin is
 # reached, and moves long wires up to M5 and M6. With the platform's flat
 # 0.25, M2 carried 52% against 12% on M5, and detailed routing stalled on M2

@@ -187,6 +187,24 @@ foreach tile [get_cells -filter "ref_name == abus_tile"] {
   }
 }
 
+# rows along the pin edges
+# Core ports leave their pins at the die edge, and the tiles' M5 pins leave
+# theirs at the tile edges, on M5 tracks one after another. The rail of the
+# next row carries a via stack up to each M7 strap, and where that stack sat
+# on a pin's track the pin could not be reached. The row along each of these
+# edges is removed, which gives every pin a row's height to step aside.
+set core_box [$block getCoreArea]
+set edges [list [list [$core_box yMin] 1] [list [$core_box yMax] -1]]
+foreach tile [get_cells -filter "ref_name == abus_tile"] {
+  set box [[$block findInst [get_full_name $tile]] getBBox]
+  lappend edges [list [$box yMin] -1] [list [$box yMax] 1]
+}
+foreach edge [lsort -unique $edges] {
+  lassign $edge y side
+  set band [expr { $y + $side * 0.2 * $dbu }]
+  clear_rows 0 [expr { min($y, $band) / double($dbu) }] $die_width [expr { max($y, $band) / double($dbu) }]
+}
+
 # Core pins face their own tile pin across the strip, on the same M5 track,
 # so each port and its buffer sit in a straight line in front of the tile.
 set m5_pitch 0.048
