@@ -152,7 +152,9 @@ to ``build/top/power_sources.toml``, one ``[layer, x, y]`` entry for each
 point on a bump's own strap, and the same points as the analysis's source
 files ``build/top/bumps_VDD.vsrc`` and ``bumps_VSS.vsrc``. A single point per
 bump would overstate the spreading resistance of the thin M9 under the
-landing.
+landing. ``signoff/abus_top.power.toml`` is the committed copy that the top's
+sign-off configuration includes; the grid stage's recipe fails when the two
+differ.
 
 Caveats
 -------

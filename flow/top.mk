@@ -83,8 +83,11 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.stamp
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/floorplan.stamp
 	$(call TOP_STAGE,floorplan)
 
+# sign-off's feed points are the committed copy of the ones the grid stage writes
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/pdn.stamp
 	$(call TOP_STAGE,pdn)
+	grep -v '^#' signoff/abus_top.power.toml | cmp -s - $(TOP_BUILD)/power_sources.toml \
+	  || { echo "signoff/abus_top.power.toml differs from $(TOP_BUILD)/power_sources.toml"; rm $@; exit 1; }
 
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/scan.stamp
 	$(call TOP_STAGE,scan)

@@ -1,4 +1,4 @@
-include = "signoff/abus_top.limits.toml"
+include = ["signoff/abus_top.limits.toml", "signoff/abus_top.power.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
