@@ -67,7 +67,7 @@ $(TILE_BUILD)/route.stamp: FORCE
 	flow/stamp.sh $@ flow/tile/route.tcl $(TILE_CORNERS) $(TILE_SDC)
 
 $(TILE_BUILD)/final.stamp: FORCE
-	flow/stamp.sh $@ flow/tile/final.tcl $(TILE_CORNERS) $(TILE_SDC)
+	flow/stamp.sh $@ flow/tile/final.tcl flow/common/names.tcl $(TILE_CORNERS) $(TILE_SDC)
 
 $(TILE_BUILD)/views.stamp: FORCE
 	flow/stamp.sh $@ flow/tile/views.tcl flow/common/abstract.tcl flow/common/asap7.tcl $(TILE_SDC)

@@ -64,7 +64,7 @@ $(TOP_BUILD)/route.stamp: FORCE
 	flow/stamp.sh $@ flow/top/route.tcl $(TOP_CORNERS)
 
 $(TOP_BUILD)/final.stamp: FORCE
-	flow/stamp.sh $@ flow/top/final.tcl $(TOP_CORNERS)
+	flow/stamp.sh $@ flow/top/final.tcl flow/common/names.tcl $(TOP_CORNERS)
 
 $(TOP_BUILD)/ir.stamp: FORCE
 	flow/stamp.sh $@ flow/top/ir.tcl $(TOP_COMMON)

@@ -8,16 +8,8 @@ set ::clock_tree_built 1
 read_sdc $tile_sdc
 set block [ord::get_db_block]
 
-# Net names
-# The scan enable tree names each buffer and the net it drives alike, and a
-# SPEF reader then takes the net's nodes for the buffer's pins. The nets
-# take a suffix.
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-  }
-}
+source $project_root/flow/common/names.tcl
+rename_nets_like_instances $block
 
 # Layout and netlist
 # Extraction drops the router's patches, so the database and the DEF are

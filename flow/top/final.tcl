@@ -3,6 +3,9 @@ set stage_input build/top/7_route.odb
 source flow/top/corners.tcl
 source flow/top/balance.tcl
 
+source flow/common/names.tcl
+rename_nets_like_instances $block
+
 # Layout and netlist
 # Extraction drops the router's patches, so the database and the DEF are
 # written first.
