@@ -71,3 +71,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the spine's chains stitched after synthesis"
+
+# Register map (doc/interface.rst, "Register map"): bits that no register holds
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the bridge answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of each response is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[13]", "s_axi_rdata[15]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]",
+  "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]",
+  "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "no register holds these bits and ID (32'h4142_5553) has them at 0, so every read returns 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word-aligned and bits 1:0 of the address are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[17]",
+  "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]",
+  "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+  "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the writable fields are SHADOW's [16] and [11:0] and ERROR's [1:0]; no register stores the other bits"
