@@ -83,7 +83,10 @@ foreach tile [get_cells -filter "ref_name == abus_tile"] {
     place_macro -macro_name $name -location "$x $y" -orientation R180 -exact
   }
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
+# The south tiles sit on the M5 tracks rather than the site grid, and a row
+# cut flush with a tile then leaves its end cap 18 nm from the tile's well,
+# where WELL.S.2 asks 54 nm. Two sites of halo keep every row clear.
+cut_rows -halo_width_x 0.108 -halo_width_y 0
 
 # tile pins off the top's tracks
 foreach inst [$block getInsts] {

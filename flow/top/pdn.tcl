@@ -37,7 +37,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Each bump column gets a VDD strap west of its centre and a VSS strap east of
 # it, and each bump row a VDD group south and a VSS group north, so a bump of
 # either net lands on its own net's strap.
-set m9_width 18.0
+# M9 is at most 2 um wide (M9.W.5), so each 17.8 um group is seven 1.6 um
+# straps 1.1 um apart, over the 1.0 um that wide straps on M9 need.
+set m9_width 1.6
+set m9_pitch 2.7
+set m9_count 7
+set m9_group [expr { $m9_count * $m9_pitch - ($m9_pitch - $m9_width) }]
 set m8_width 1.6
 set m8_wires 3
 set m8_middle_wires 2
@@ -106,8 +111,10 @@ foreach line $m8_lines {
 # M9 pairs under the bump columns
 set first_column [lindex $columns 0]
 set column_pitch [expr { [lindex $columns 1] - $first_column }]
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $gap -pitch $column_pitch \
-  -offset [expr { $first_column - $gap / 2 - $m9_width / 2 }] -nets {VDD VSS} -extend_to_boundary
+set m9_nets [concat [lrepeat $m9_count VDD] [lrepeat $m9_count VSS]]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr { $m9_pitch - $m9_width }] \
+  -pitch $column_pitch -offset [expr { $first_column - ($m9_pitch - $m9_width) / 2 - $m9_group }] \
+  -nets $m9_nets -extend_to_boundary
 
 # Cut pitches above M6 are set by hand, because pdngen's default arrays break
 # the kit's via spacing there. A rail joins an M7 strap through a stack one
