@@ -14,3 +14,19 @@ abus_tile,setup_slack_ns,0.010941
 abus_tile,synth_cells,19627
 abus_tile,timed_endpoints,21114
 abus_tile,wire_length_um,164372
+abus_top,bench_beats_per_kcycle,990
+abus_top,bench_workload_end_ns,18609
+abus_top,bench_workload_start_ns,6205
+abus_top,cell_area_um2,907.59
+abus_top,core_area_um2,66904.7
+abus_top,die_area_um2,67174
+abus_top,excepted_endpoints,232
+abus_top,exceptions,6
+abus_top,hold_slack_ns,-0.000261
+abus_top,max_delays_ns,3
+abus_top,period_ns,1
+abus_top,power_mw,66.0063
+abus_top,setup_slack_ns,0.095245
+abus_top,synth_cells,2037
+abus_top,timed_endpoints,16636
+abus_top,wire_length_um,122150
