@@ -26,7 +26,7 @@ signoff:
 
 # layout pictures for the documents; doc/images/*.png are made here
 .PHONY: images
-images: build/tile/5_place.odb
+images: tile-image top-image build/tile/5_place.odb
 	mkdir -p build/images
 	IMAGE_DB=build/tile/5_place.odb IMAGE_DEF=build/images/tile_placed.def \
 	  openroad -no_init -threads 1 -exit scripts/write_def.tcl > build/images/tile_placed.log 2>&1

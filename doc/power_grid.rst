@@ -39,8 +39,10 @@ Straps
 ========================  ==========  ======================  =============================================
 layer                     width (um)  pitch per net (um)      placement
 ========================  ==========  ======================  =============================================
-M9                        18.0        40                      VDD ends 0.6 um west of the column's centre
-                                                              line, VSS starts 0.6 um east of it
+M9                        7 x 1.6     40                      a group of seven straps 1.1 um apart for
+                                                              each net: VDD ends 0.55 um west of the
+                                                              column's centre line, VSS starts 0.55 um
+                                                              east of it
 M8, bump rows             3 x 1.6     40                      VDD group south of the row, VSS group north,
                                                               wires 2.2 um apart, full width
 M8, between rows          2 x 1.6     40                      as under the bump rows, halfway between rows
@@ -114,11 +116,13 @@ The drop has three parts.
   in the middle row, so the current drawn near the outer rows of such a
   column in the middle of a tile runs up to 40 um along M9 to its bump, or
   sideways along M8 to the next column. A column's catchment in one tile
-  row is about 40 x 58 um, 7.1 mA at the workload's power, and 40 um of an
-  18 um M9 strap is 0.9 ohm at 0.4 ohm a square, so this part is a few
-  millivolts. It is the largest, which is why M9 is as wide as the column
-  pitch allows: two 18 um straps, 1.2 um apart, leave 2.8 um to the next
-  column.
+  row is about 40 x 58 um, 7.1 mA at the workload's power, and 40 um of a
+  group of seven 1.6 um M9 straps (11.2 um of metal) is 1.4 ohm at 0.4 ohm a
+  square, so this part is a few millivolts. It is the largest, which is why
+  M9 fills the column pitch: the kit allows no M9 wider than 2 um (M9.W.5),
+  so each net has seven 1.6 um straps 1.1 um apart, over the 1.0 um spacing
+  that wide M9 needs. A first layout with one 18 um strap for each net
+  failed that rule in sign-off (``runs/top-first-signoff.rst``).
 - The run of M7 from a tile strap to the nearest M8 wire. With M8 every 20 um
   the longest run is 10 um, and a 0.544 um strap that collects a 1.728 um
   wide band of 3.1 uA/um2 drops about 0.2 mV over it.
@@ -130,7 +134,11 @@ Results
 
 ``make top-ir`` runs OpenROAD's static analysis on the placed top at SS with
 the tile power above set on each tile, and feeds each net at points on its
-own M9 strap inside every landing (24 points a bump, 2 um apart). M8 and M9
+own M9 strap inside every landing (24 points a bump, 2 um apart, on the
+18 um straps; now three points across each of its group's straps, every
+2 um, 72 a VDD bump and 96 a VSS bump; the table
+below is from the 18 um straps, and the figures of the seven-strap groups
+come from sign-off, in the README). M8 and M9
 are given 0.01 kohm/um, 0.4 ohm a square, which is what sign-off uses.
 
 ===============  ============  ============  ============  ============

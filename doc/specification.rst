@@ -271,7 +271,7 @@ Power grid
 
 Bumps sit on a 40 um grid centred on the die and alternate VDD and VSS like a
 checkerboard, which gives 12 columns by 3 rows on the 498.58 by 134.73 um die. A column
-alternates nets, so each column gets a VDD and a VSS strap side by side on M9,
+alternates nets, so each column gets a VDD and a VSS group of seven 1.6 um straps side by side on M9,
 and each row a VDD and a VSS strap side by side on M8; each bump drops vias
 only onto its own net's strap. M7 straps join M8 to the tiles' M6 straps and
 to the spine's grid. The tile grid has M1 and M2 rails and M5 and M6 straps.

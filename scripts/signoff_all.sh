@@ -47,7 +47,10 @@ if step tile-flow $out/tile-flow.log make --no-print-directory tile-final tile-v
   # the tile's sign-off run and the top's flow need only the tile's layout and views
   step tile-signoff $out/abus_tile.log signoff_level signoff/abus_tile.toml &
   tile_signoff=$!
-  step top-flow $out/top-flow.log make --no-print-directory top-final THREADS="$threads"
+  # The top's flow must not remake the tile while the tile's run reads it:
+  # the tile's layout counts as up to date here, since tile-flow just made it.
+  step top-flow $out/top-flow.log make --no-print-directory top-final THREADS="$threads" \
+    -o build/tile/6_final.odb -o build/tile/6_final.gds
   top_flow=$?
   wait $tile_signoff
   if [ $top_flow -eq 0 ]; then
