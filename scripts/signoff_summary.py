@@ -25,7 +25,7 @@ def figure(report, check, name):
 
 
 def ps(value):
-    return "missing" if value is None else f"{value * 1000:+.1f} ps"
+    return "missing" if value is None else f"{value * 1000:+.2f} ps"
 
 
 def level_lines(name, report, own_log):
@@ -55,8 +55,10 @@ def level_lines(name, report, own_log):
     for item in checks.get("ir", {}).get("items", []):
         if item["name"].startswith("drop/"):
             lines.append(f"  IR {item['name'][5:]:6s} {item['status']:5s} {item['text']}")
-    vt = [l for l in own_log if re.search(rf"vt: {name.split('_')[-1]} ", l)]
-    lines.append(f"  SLVT share     {vt[0].split('vt: ', 1)[1] if vt else 'missing (own-floorplan-top did not count it)'}")
+    level = name.split("_")[-1]
+    vt = [m.group(1) for l in own_log
+          for m in [re.match(rf"floorplan: (?:pass|FAIL) +({level} \d+ cells, .*SLVT.*)", l)] if m]
+    lines.append(f"  SLVT share     {vt[0] if vt else 'missing (own-floorplan-top did not count it)'}")
     return lines
 
 
@@ -71,7 +73,7 @@ def main():
         out += level_lines(name, load(folder), own_log)
         out.append("")
     out.append("own checks")
-    verdicts = [l for l in own_log if re.match(r"own-[\w-]+: ", l)]
+    verdicts = [l for l in own_log if re.match(r"own-[\w-]+( \w+)?: ", l)]
     out += ["  " + l for l in verdicts] if verdicts else ["  missing: the own checks did not run"]
     print("\n".join(out))
 

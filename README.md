@@ -13,34 +13,77 @@ AXI4-Lite, at each layer end.
 The design has two levels: `abus_tile`, hardened once and placed eight times,
 and `abus_top`, the spine with the eight tile instances.
 
-![placed tile](doc/images/tile_placed.png)
+![routed top](doc/images/top_routed.png)
+
+The routed top: eight tiles in two rows around the spine, the notches of the
+tiles facing the die's edges. The routed tile is in `doc/images/tile_routed.png`.
+
+## Sign-off
+
+`make signoff` builds both levels from the sources to GDS, runs `signoff` at
+each level, then the project's own checks, and writes
+`build/signoff/summary.txt` (`runs/make-signoff.rst`). Figures are from its
+second run on a clean clone (`make-signoff-2`); the tile, the top
+and their sign-off reports are the same as those of the runs in
+`runs/tile-signoff.rst` and `runs/signoff.csv`.
+
+| | `abus_tile` | `abus_top` |
+|---|---|---|
+| verdict | SIGNOFF PASS | SIGNOFF FAIL: `slack` only (one hold endpoint, pending) |
+| WNS, TNS at SS, `func` | +10.9 ps, 0 | +95.2 ps, 0 |
+| WNS at SS, `shift` (10 ns) | +7,735 ps | +512 ps |
+| worst hold at FF, both modes | +0.165 ps | -0.261 ps, 1 of 5,797 endpoints |
+| DRC violations (deck windows) | 0 (36 of 72) | 0 (140 of 700) |
+| router violations | 0 | 0 |
+| IR drop at 1x, VDD / VSS | 0.329% / 0.334% from the tile's pins (limit 0.8%) | 0.726% / 0.547% from the bumps (limit 1.6%) |
+| IR drop at 1.25x, own check, worst instance | | VDD 1.13%, VSS 1.23% bump to tile cell (`u_tile4`, `u_tile6`; limit 3%) |
+| power at SS, `test=workload` | 7.79 mW | 66.0 mW, of which 62.3 mW in the eight tiles |
+| SLVT share of cells | 14.6% of 25,507 | 7.1% of 9,219 |
+| run time | flow 121 min (96 of it detailed routing), sign-off 22 min | flow 35 min, sign-off 41 min |
+
+The top's only miss is hold at FF on `u_spine.u_regs.ack_rdata[3]` to
+`u_spine.u_axi_bridge.s_axi_rdata[3]`, from `core_clk` to `axi_clk`, by
+0.26 ps; flat timing across both levels (`own-timing-flat`) finds the same
+path, by 0.3 ps. It stands in `signoff/pending`. The worst setup and hold
+paths of each level and mode are in `runs/paths/`.
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. The design is
-placed at both levels. Clock trees are built and global routing has no
-overflow at either level, but detailed routing, GDS and the full sign-off runs
-have not finished (`runs/backend-first-pass.rst`), so nothing here is signed
-off.
-
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off at both levels | SIGNOFF PASS | not run yet | |
-| throughput | at least 980 beats per 1,000 cycles | 990 | bench `test=workload`, `ci-3095392` |
+| sign-off at both levels | SIGNOFF PASS | tile PASS; top FAIL on one hold endpoint (-0.26 ps) | `make-signoff-2` |
+| throughput | at least 980 beats per 1,000 cycles | 990 | bench `test=workload`, `make-signoff-2` |
 | uncontended grant | at most 5 cycles | 4 (own-tile write 9 cycles after the take) | bench `test=latency`, `ci-3095392` |
 | tile crossing | exactly 1 cycle | 1, every captured beat | bench, all runs, `ci-3095392` |
-| tile cells | 19,000 planned | 19,627 after synthesis (`GROUPS` = 96) | `trial_synthesis` |
-| top cells | 10,000 planned | 2,037 after synthesis, 7,050 placed with 4,792 port buffers | `ci-3095392` |
-| tile utilization | 52% | 51.6% over the L | `ci-3095392` |
-| channels between tiles | at most 10 um | 3.98 um | `ci-3095392` |
-| tile setup at placement | WNS at least -50 ps (sign-off: 0) | +1.0 ps, TNS 0, ideal clocks | `ci-3095392` |
-| top setup at placement | WNS at least -50 ps (sign-off: 0) | +161.7 ps, TNS 0, ideal clocks | `ci-3095392` |
-| SLVT share | at most 32% of cells | tile 9.4%, top 6.2% (placed) | `ci-3095392`, `top-place-first` |
-| static IR drop, tile | 0.8% per rail at 1x | 0.25% (estimate: propagated activity, no clock tree) | `tile-place-outline` |
-| static IR drop, bumps to tile pins | 1.6% per rail at 1x | 0.43% VDD, 0.41% VSS at 1x; 0.54% at 1.25x (estimate) | `top-pdn-sizing` |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff `mutants` on the bench of `c5319f6` |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage` on the bench of `c5319f6` |
-| CI time | about 20 minutes | 17 minutes at 6 threads, beside two routing runs | `ci-8d59acd` |
+| tile cells | 19,000 planned | 19,627 after synthesis (`GROUPS` = 96), 25,507 routed | `make-signoff-2` |
+| top cells | 10,000 planned | 2,037 after synthesis, 9,219 routed (port, hold and clock buffers) | `make-signoff-2` |
+| tile utilization | 52% | 51.6% over the L after placement, 61.3% routed | `make-signoff-2` (`own-floorplan-top`) |
+| channels between tiles | at most 10 um | 3.984 um | `make-signoff-2` (`own-floorplan-top`) |
+| setup at SS | WNS 0 | tile +10.9 ps, top +95.2 ps | `make-signoff-2` |
+| hold at FF | 0 | tile +0.165 ps, top -0.261 ps | `make-signoff-2` |
+| SLVT share | at most 32% of cells | tile 14.6%, top 7.1% | `make-signoff-2` |
+| static IR drop, tile | 0.8% per rail at 1x | 0.33% | `make-signoff-2` |
+| static IR drop, bumps to tile pins | 1.6% per rail at 1x | 0.73% VDD, 0.55% VSS | `make-signoff-2` |
+| IR drop, bump to tile cell | 3% per rail at 1.25x | 1.13% VDD, 1.23% VSS | `make-signoff-2` (`own-ir`) |
+| grid after routing | not thinned | every grid shape unchanged at both levels | `make-signoff-2` (`own-grid`) |
+| clock at the port registers | | tile and spine registers within 35.6 ps of the mean at SS, 23.8 ps at FF | `make-signoff-2` (`own-clock`) |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff `mutants`, `make-signoff-2` |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage`, `make-signoff-2` |
+| CI time | about 20 minutes | see `runs/README.rst`, row of the last CI check | |
+
+## RTL freeze
+
+The RTL is frozen at commit `84fed92`, the last change to `rtl/`; the freeze
+is declared with the sign-off runs above. From here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+first whole sign-off runs called for none: every RTL-level check (bench,
+coverage, mutants, equivalence, gate-level simulation, structure with the
+register map's `[[allow]]` entries) passes at both levels.
+
+The frozen netlist gives the tile 19,627 cells after synthesis and 3,210 um2
+of placed cells, which at 52% of the L gives the tile outline of
+116.64 x 58.32 um with a 29.16 x 19.98 um notch (6,220 um2), and with
+3.984 um channels a die of 498.58 x 134.73 um.
 
 ## Layout of the repository
 
@@ -67,10 +110,12 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), the ASAP7 kit (`$PDK_ROOT`), Yosys with
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: CI's checks on every landing (`make ci`) |
+| `make signoff` | both levels to GDS, `signoff` at each level, the own checks, and `build/signoff/summary.txt` (about four hours at `THREADS=5`) |
 | `make tile-place`, `make top-place` | a level through placement, each stage saving a database under `build/` |
 | `make tile-cts tile-route tile-final`, `make top-cts top-route top-final` | the back end of each level, to GDS |
 | `make own-scan own-xprop own-floorplan-top own-timing-flat own-ir own-grid own-clock` | the project's own checks of what `signoff` does not measure (`runs/own-checks.rst`) |
 | `make images` | the layout pictures in `doc/images/` |
+| `scripts/path_excerpts.sh` | the worst paths of each level and mode, from the sign-off reports, into `runs/paths/` |
 | `make model` | the protocol models (outside CI, about 6 minutes) |
 
 Each stage is redone when the content of its inputs changes, so a `build/`
@@ -78,24 +123,34 @@ folder kept from an earlier checkout is reused where it still fits.
 
 ## Open items
 
-Nothing is signed off yet. What is known to be open, with where it was seen:
+Nothing is signed off at the top yet. What is known to be open, with where it
+was seen:
 
-- Detailed routing has not finished at either level, so there is no GDS, no
-  routed view of the tile and no full `signoff` run (`runs/backend-first-pass.rst`).
-  The tile's routing converges slowly (723 router violations after three
-  iterations), with 3,505 hold buffers taking it from 51.6% to about 61% of
-  the L; most are on scan hops between clock branches.
-- The tile's views that the top reads come from a placed tile with an ideal
-  clock, so the top's paths into and out of the tiles are estimates.
+- Top hold at FF misses by 0.26 ps on one endpoint (`signoff/pending`). Hold
+  repaired at global route with 20 ps of margin lost 21 ps to the extracted
+  wires on that core-to-AXI path. A repair round on the routed database
+  (extract, repair, route only what changed) diverged in the detailed router
+  at both levels (133,084 and 275,761 markers in its first pass) and was
+  dropped; why the router treats the kept wiring so is not known
+  (`runs/top-first-signoff.rst`, `runs/tile-hold-eco.rst`).
+- The tile's hold at FF has 0.165 ps to spare, on scan hops of the table
+  registers; flat timing of the assembled bus found no worse path inside the
+  tiles in this run, but there is no margin.
+- `own-timing-flat` reads each tile's SPEF by instance and still reports
+  2,790 drivers without parasitics in every session; which nets they are was
+  not established, so its figures may be optimistic on those nets.
 - `buffer_held_net` in `flow/common/scan.tcl` gives each `scan_en` buffer and
-  the net it drives the same name, which Verilog does not allow; `own-scan`
-  renames them in its own copy of the netlist (`runs/own-checks.rst`).
-- Flat timing on a trial clock tree of the top, with placement parasitics,
-  missed hold at FF by 38.5 ps on paths from the AXI bridge to the register
-  block (`runs/own-checks.rst`); the top's tree has to close these.
+  the net it drives the same name, which Verilog does not allow. The final
+  stage of each level renames those nets (`flow/common/names.tcl`); the scan
+  stage itself is unchanged.
+- The tile's detailed routing takes 96 minutes at 5 threads, most of it in
+  the first three passes around the dense input edges, where 3,483 hold
+  buffers sit (`runs/tile-route-m2.rst`).
 - `scripts/check_floorplan.tcl` counts fill cells in the utilization, so it
   is run on the placed tile only.
-- IR drop figures are estimates from propagated activity, not from the
-  workload's simulation.
+- The first `make signoff` on a clean clone was brought up to later commits
+  while it ran, which made its top run judge a tile GDS that the tile's run
+  had not seen (`runs/make-signoff.rst`); the figures above are from the
+  second run on that clone.
 - With `test_mode` high, a write in flight across an AXI reset can be lost;
   the interface leaves that case undefined (`doc/interface.rst`, "Test mode").
