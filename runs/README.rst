@@ -119,3 +119,102 @@ something has its own record in this folder.
      - \-
      - \-
      - ``backend-first-pass``
+   * - tile route, per-layer capacity
+     - 2df60b0 (working tree)
+     - tile
+     - GDS
+     - +5.7 (flow, extracted)
+     - 0
+     - +0.2 (flow, FF)
+     - 0
+     - 0 router violations
+     - 3,792 (25,507 cells)
+     - ``tile-route-m2``
+   * - tile hold repair on the routed tile
+     - 2df60b0 (working tree)
+     - tile
+     - ECO route, stopped
+     - +5.7
+     - 0
+     - +0.165 before
+     - \-
+     - 275,761 markers at 40% of the first pass
+     - \-
+     - ``tile-hold-eco``
+   * - tile-full, signoff
+     - 2df60b0
+     - tile
+     - sign-off, FAIL (record only)
+     - +10.9
+     - 0
+     - +0.165
+     - 0
+     - 0
+     - 3,792
+     - ``tile-signoff``
+   * - abus_tile --record, signoff
+     - 2df60b0
+     - tile
+     - sign-off, PASS
+     - +10.9
+     - 0
+     - +0.165
+     - 0
+     - 0
+     - 3,792
+     - ``tile-signoff``
+   * - top first route and signoff
+     - 2df60b0 + 70afe17
+     - top
+     - sign-off, FAIL
+     - +94.3
+     - 0
+     - -4.9 (5 endpoints)
+     - 0
+     - 205 (M9.W.5 24, WELL.S.2 181)
+     - 777 (7,577 cells)
+     - ``top-first-signoff``
+   * - top hold repair on the routed top
+     - 2df60b0 + 70afe17
+     - top
+     - ECO route, stopped
+     - +103.3 (flow)
+     - 0
+     - -11.3 (flow) before
+     - \-
+     - 133,084 markers at 60% of the first pass
+     - \-
+     - ``top-first-signoff``
+   * - abus_top --record, signoff
+     - 4ed0084
+     - top
+     - sign-off, FAIL (slack)
+     - +95.2
+     - 0
+     - -0.261 (1 endpoint)
+     - 0
+     - 0
+     - 908 (9,219 cells)
+     - ``top-first-signoff``
+   * - make-signoff-1
+     - 2df60b0 to 1f3769d
+     - both
+     - make signoff, clean clone
+     - tile +10.9, top +95.2
+     - 0
+     - tile +0.165, top -0.261
+     - 0
+     - 0
+     - as above
+     - ``make-signoff``
+   * - ci-145f63c
+     - 145f63c
+     - both
+     - CI: 8 of 8 steps passed, 18 min 50 s
+     - tile +1.0 (placement)
+     - 0
+     - +8.7 (ideal clock)
+     - \-
+     - \-
+     - \-
+     - ``ci-145f63c``

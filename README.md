@@ -39,7 +39,7 @@ and their sign-off reports are the same as those of the runs in
 | IR drop at 1.25x, own check, worst instance | | VDD 1.13%, VSS 1.23% bump to tile cell (`u_tile4`, `u_tile6`; limit 3%) |
 | power at SS, `test=workload` | 7.79 mW | 66.0 mW, of which 62.3 mW in the eight tiles |
 | SLVT share of cells | 14.6% of 25,507 | 7.1% of 9,219 |
-| run time | flow 121 min (96 of it detailed routing), sign-off 22 min | flow 35 min, sign-off 41 min |
+| run time (`make-signoff-1`) | flow 121 min (113 of it the route stage), sign-off 22 min | flow 35 min, sign-off 41 min |
 
 The top's only miss is hold at FF on `u_spine.u_regs.ack_rdata[3]` to
 `u_spine.u_axi_bridge.s_axi_rdata[3]`, from `core_clk` to `axi_clk`, by
@@ -69,7 +69,7 @@ paths of each level and mode are in `runs/paths/`.
 | clock at the port registers | | tile and spine registers within 35.6 ps of the mean at SS, 23.8 ps at FF | `make-signoff-2` (`own-clock`) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff `mutants`, `make-signoff-2` |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage`, `make-signoff-2` |
-| CI time | about 20 minutes | see `runs/README.rst`, row of the last CI check | |
+| CI time | about 20 minutes | 18 min 50 s at 8 threads, two lanes, beside a sign-off run | `ci-145f63c` |
 
 ## RTL freeze
 
