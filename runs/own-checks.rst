@@ -174,13 +174,49 @@ The scan bad inputs also show as broken links in the chain trace, which
 fails the check by itself. A bash script that was edited while it ran ended
 with a syntax error, and its check printed ``FAIL (did not finish)``.
 
-Not run
--------
+Not run before routing
+----------------------
 
-No check has seen a routed database, signoff's final netlists, its SPEF or
-its power run. The keep-outs have not been judged for wires, and the grid has
-not been compared after routing. The flow's top database had no clock tree
-when these ran, so own-clock stopped at ``no clock tree`` on it. The scan
-simulation ran on the placed netlists, not on the final ones, and the IR
-figures rest on estimated power without the top's clock tree. Current density
-was not looked at.
+When the bad inputs above were tried, no check had seen a routed database,
+signoff's final netlists, its SPEF or its power run. The keep-outs had not
+been judged for wires, and the grid had not been compared after routing. The
+flow's top database had no clock tree, so own-clock stopped at ``no clock
+tree`` on it. The scan simulation ran on the placed netlists, and the IR
+figures rested on estimated power without the top's clock tree.
+
+On the routed databases
+-----------------------
+
+``make own-checks THREADS=5`` on the routed tile of 2df60b0 and the routed
+top of 4ed0084, after both levels' whole sign-off runs, in 25 minutes; the
+same checks ran as the last step of ``make-signoff-1`` and ``make-signoff-2``
+(``runs/make-signoff.rst``) on the same databases, with the same lines:
+
+=================  =======  ==================================================================
+check              result   lines
+=================  =======  ==================================================================
+own-scan tile      PASS     8 chains of 596 and 597 flops shift (``build/tile/6_final.odb``)
+own-scan top       PASS     10 chains shift through all eight tiles: 4,768 to 4,776 flops on
+                            chains 0 to 7, 448 on chain 8 (core spine), 67 on chain 9 (AXI)
+own-xprop          PASS     ``XPROP PASS: no control output unknown``
+own-timing-flat    FAIL     ``flat: func FF hold wns -0.3 tns -0.3 ps``, on
+                            ``u_spine.u_regs.ack_rdata[3]`` to ``u_axi_bridge.s_axi_rdata[3]``;
+                            func and shift setup at SS and shift hold at FF met; every session
+                            reports ``Found 2790 unannotated drivers``
+own-floorplan-top  PASS     channels 3.984 um; 0 cells and 0 signal wires on M1 to M7 in the
+                            keep-outs (16,427 nets); SLVT 14.6% of 25,507 tile cells and 7.1%
+                            of 9,219 top cells; tile 51.6% over the L after placement
+own-ir             PASS     sign-off's power runs (tile 7.79 mW, top cells 3.69 mW); worst
+                            1.13% on VDD (``u_tile4``) and 1.23% on VSS (``u_tile4``,
+                            ``u_tile6``), bump to tile cell at 1.25x, against 3%
+own-grid           PASS     every grid shape unchanged after routing: 18,615 at the tile,
+                            85,944 at the top
+own-clock          PASS     port registers within 35.6 ps of their mean at SS (468.0 ps) and
+                            23.8 ps at FF (313.6 ps), none beyond 50 ps
+=================  =======  ==================================================================
+
+Current density was not looked at. The 2,790 unannotated drivers of the flat
+timing, listed once with ``report_parasitic_annotation -report_unannotated``
+at func and SS, are 2,767 dummy clock loads with unconnected outputs
+(``clkload*``: 2,744 in the tiles, 23 in the top) and the 23 unread AXI
+inputs; none drives a loaded net.

@@ -136,9 +136,11 @@ was seen:
 - The tile's hold at FF has 0.165 ps to spare, on scan hops of the table
   registers; flat timing of the assembled bus found no worse path inside the
   tiles in this run, but there is no margin.
-- `own-timing-flat` reads each tile's SPEF by instance and still reports
-  2,790 drivers without parasitics in every session; which nets they are was
-  not established, so its figures may be optimistic on those nets.
+- `own-timing-flat` reports 2,790 drivers without parasitics in every
+  session. Listed with `report_parasitic_annotation -report_unannotated`
+  (func, SS), they are 2,767 dummy clock loads that the tree builder leaves
+  with unconnected outputs (`clkload*`, 2,744 inside the tiles) and the 23
+  unread AXI inputs; no driver of a loaded net is among them.
 - `buffer_held_net` in `flow/common/scan.tcl` gives each `scan_en` buffer and
   the net it drives the same name, which Verilog does not allow. The final
   stage of each level renames those nets (`flow/common/names.tcl`); the scan
