@@ -19,10 +19,15 @@ for level in abus_tile abus_top; do
         status=1
         continue
       fi
+      # the report lists paths by group; the path with the least slack is kept
       {
-        echo "# Worst $kind path of $level, mode $mode, corner $corner: the first path of"
-        echo "# signoff's $level/timing/$mode/$corner/$kind.rpt, cut by scripts/path_excerpts.sh."
-        awk '{ print } / slack \(/ { exit }' "$report"
+        echo "# Worst $kind path of $level, mode $mode, corner $corner: the path with the least"
+        echo "# slack in signoff's $level/timing/$mode/$corner/$kind.rpt, cut by scripts/path_excerpts.sh."
+        awk '
+          /^Startpoint:/ { path = "" }
+          { path = path $0 "\n" }
+          / slack \(/ { if (!found || $1 + 0 < best) { best = $1 + 0; worst = path; found = 1 } }
+          END { printf "%s", worst }' "$report"
       } > "$excerpt"
       grep -q ' slack (' "$excerpt" || { echo "path_excerpts: no slack line in $report" >&2; status=1; }
     done

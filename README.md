@@ -29,7 +29,7 @@ and their sign-off reports are the same as those of the runs in
 
 | | `abus_tile` | `abus_top` |
 |---|---|---|
-| verdict | SIGNOFF PASS | SIGNOFF FAIL: `slack` only (one hold endpoint, pending) |
+| verdict | SIGNOFF PASS (27 checks) | SIGNOFF OPEN (29 checks pass; `slack` open: one hold endpoint, pending) |
 | WNS, TNS at SS, `func` | +10.9 ps, 0 | +95.2 ps, 0 |
 | WNS at SS, `shift` (10 ns) | +7,735 ps | +512 ps |
 | worst hold at FF, both modes | +0.165 ps | -0.261 ps, 1 of 5,797 endpoints |
@@ -39,19 +39,23 @@ and their sign-off reports are the same as those of the runs in
 | IR drop at 1.25x, own check, worst instance | | VDD 1.13%, VSS 1.23% bump to tile cell (`u_tile4`, `u_tile6`; limit 3%) |
 | power at SS, `test=workload` | 7.79 mW | 66.0 mW, of which 62.3 mW in the eight tiles |
 | SLVT share of cells | 14.6% of 25,507 | 7.1% of 9,219 |
-| run time (`make-signoff-1`) | flow 121 min (113 of it the route stage), sign-off 22 min | flow 35 min, sign-off 41 min |
+| run time | flow 121 min, 113 of it the route stage (`make-signoff-1`); sign-off 25 min | flow 35 min (`make-signoff-1`); sign-off 42 min |
 
 The top's only miss is hold at FF on `u_spine.u_regs.ack_rdata[3]` to
 `u_spine.u_axi_bridge.s_axi_rdata[3]`, from `core_clk` to `axi_clk`, by
 0.26 ps; flat timing across both levels (`own-timing-flat`) finds the same
 path, by 0.3 ps. It stands in `signoff/pending`. The worst setup and hold
-paths of each level and mode are in `runs/paths/`.
+paths of each level and mode are in `runs/paths/`, and the drop maps of each
+rail at the workload's power in `doc/images/ir_tile_VDD.png`,
+`ir_tile_VSS.png`, `ir_top_VDD.png` and `ir_top_VSS.png`.
+
+![VDD drop at the top](doc/images/ir_top_VDD.png)
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off at both levels | SIGNOFF PASS | tile PASS; top FAIL on one hold endpoint (-0.26 ps) | `make-signoff-2` |
+| sign-off at both levels | SIGNOFF PASS | tile PASS; top OPEN on one hold endpoint (-0.26 ps) | `make-signoff-2` |
 | throughput | at least 980 beats per 1,000 cycles | 990 | bench `test=workload`, `make-signoff-2` |
 | uncontended grant | at most 5 cycles | 4 (own-tile write 9 cycles after the take) | bench `test=latency`, `ci-3095392` |
 | tile crossing | exactly 1 cycle | 1, every captured beat | bench, all runs, `ci-3095392` |
@@ -148,6 +152,8 @@ was seen:
 - The tile's detailed routing takes 96 minutes at 5 threads, most of it in
   the first three passes around the dense input edges, where 3,483 hold
   buffers sit (`runs/tile-route-m2.rst`).
+- The GDS stream recipe is written twice, in `flow/tile.mk` and
+  `flow/top.mk`; one make function could serve both.
 - `scripts/check_floorplan.tcl` counts fill cells in the utilization, so it
   is run on the placed tile only.
 - The first `make signoff` on a clean clone was brought up to later commits
