@@ -218,3 +218,14 @@ something has its own record in this folder.
      - \-
      - \-
      - ``ci-145f63c``
+   * - make-signoff-2
+     - 145f63c (clone of make-signoff-1)
+     - both
+     - make signoff: tile PASS, top OPEN (slack)
+     - tile +10.9, top +95.2
+     - 0
+     - tile +0.165, top -0.261 (1 endpoint)
+     - 0
+     - 0
+     - tile 3,792 (25,507 cells), top 908 (9,219 cells)
+     - ``make-signoff``

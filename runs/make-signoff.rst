@@ -46,3 +46,59 @@ one endpoint, is the design's (``runs/top-first-signoff.rst``).
 Fix: the top-flow step of ``scripts/signoff_all.sh`` now passes
 ``-o build/tile/6_final.odb -o build/tile/6_final.gds`` to make, so the top's
 flow never remakes the tile that the tile's run is judging (c4943ce).
+
+make-signoff-2: the same clone at 145f63c
+-----------------------------------------
+
+The clone was pulled to 145f63c (which carries the fix) and ``make signoff``
+ran again at 04:32 UTC. Every stage's stamp was up to date, so the tile-flow
+step only wrote the views again from the same database (byte for byte the
+same), and the top-flow step had nothing to do. The tile's run ran beside a
+CI check (``ci-145f63c``).
+
+==============  ========  ============  ================================================
+step            result    time          notes
+==============  ========  ============  ================================================
+tile-flow       passed    75 s          views written again, the same
+top-flow        passed    0 s           up to date
+tile-signoff    passed    1,490 s       SIGNOFF PASS abus_tile, 27 checks
+top-signoff     passed    2,524 s       SIGNOFF OPEN abus_top: 29 checks pass, slack open
+own-checks      FAILED    1,354 s       own-timing-flat fails on the same hold path;
+                                        the other seven pass
+total                     5,443 s       1 h 31 min
+==============  ========  ============  ================================================
+
+The top's run now finds the tile's passing run of this GDS (levels 1 of 1),
+counts the tiles' power (66.0 mW, 62.3 mW of it in the tiles) and matches
+``runs/signoff.csv`` (record 18 of 18). Its one open item is the hold miss
+at FF of -0.261 ps on ``u_spine.u_regs.ack_rdata[3]`` to
+``u_spine.u_axi_bridge.s_axi_rdata[3]``, which ``signoff/pending`` lists.
+The summary of the top and the own checks (``build/signoff/summary.txt``, here
+written again by the summary script of f518bf5, which also lists open checks)::
+
+   abus_top
+     verdict        OPEN
+     failed checks  none
+     open checks    slack (failing, with a row in signoff/pending)
+     func   WNS at SS +95.24 ps, TNS at SS 0 (no endpoint below zero), worst hold at FF -0.26 ps
+     shift  WNS at SS +512.11 ps, TNS at SS 0 (no endpoint below zero), worst hold at FF -0.26 ps
+     DRC violations         0
+     router violations      0
+     power at SS, mW        66.006
+     utilisation, %         82.804
+     placed cells           9219
+     IR VDD    pass  0.72556 % (at most 1.6), 4.57 mV at delaybuf_60_core_clk (190.35, 67.5)
+     IR VSS    pass  0.54714 % (at most 1.6), 3.45 mV at delaybuf_51_core_clk (175.5, 68.31)
+     SLVT share     top 9219 cells, LVT 5739, RVT 2828, SLVT 652 (7.1%), other 0, at most 32% SLVT
+
+   own checks
+     own-scan tile: PASS
+     own-scan top: PASS
+     own-xprop: PASS
+     own-timing-flat: FAIL (checks missed: 1 of 4)
+     own-checks: own-timing-flat failed
+     own-floorplan-top: PASS
+     own-ir: PASS
+     own-grid: PASS
+     own-clock: PASS
+     own-checks: FAIL (1 checks)
