@@ -35,10 +35,10 @@ def level_lines(name, report, own_log):
         return lines
     checks = report["checks"]
     failed = sorted(c for c, d in checks.items() if d["status"] in ("fail", "error"))
-    pending = sorted(c for c, d in checks.items() if d["status"] not in ("fail", "error", "pass", "n/a", "na"))
+    open_checks = sorted(c for c, d in checks.items() if d["status"] == "open")
     lines.append(f"  verdict        {report['verdict']}")
     lines.append(f"  failed checks  {', '.join(failed) if failed else 'none'}")
-    lines.append(f"  open checks    {', '.join(pending) if pending else 'none'} (failing, with a row in signoff/pending)")
+    lines.append(f"  open checks    {', '.join(open_checks) + ' (failing, with a row in signoff/pending)' if open_checks else 'none'}")
     modes = sorted({m.group(1) for key in checks.get("slack", {}).get("figures", {})
                     for m in [re.match(r"setup_slack_(\w+)_SS_ns", key)] if m})
     for mode in modes:

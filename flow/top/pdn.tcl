@@ -34,11 +34,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Each bump column gets a VDD strap west of its centre and a VSS strap east of
-# it, and each bump row a VDD group south and a VSS group north, so a bump of
-# either net lands on its own net's strap.
+# Each bump column gets a VDD group of M9 straps west of its centre and a VSS
+# group east of it, and each bump row a VDD group south and a VSS group north,
+# so a bump of either net lands on its own net's straps.
 # M9 is at most 2 um wide (M9.W.5), so each 17.8 um group is seven 1.6 um
-# straps 1.1 um apart, over the 1.0 um that wide straps on M9 need.
+# straps 1.1 um apart, over the 1.0 um that wide straps on M9 need; the two
+# groups of a column are 1.1 um apart too.
 set m9_width 1.6
 set m9_pitch 2.7
 set m9_count 7
@@ -51,7 +52,6 @@ set m8_strip_width 0.48
 set m7_width 0.544
 set m7_pitch 4.32
 set m7_tile_pitch 1.728
-set gap 1.2
 
 define_pdn_grid -name top -voltage_domains CORE
 
