@@ -77,3 +77,29 @@ pass stood at ``Completing 60% with 133084 violations`` after 11 minutes,
 the same divergence as the tile's (``tile-hold-eco``), so it was stopped and
 the stage dropped in favour of the margins above. Why the router treats the
 kept wiring so is not known; the routed-database ECO stays open for closure.
+
+After the fixes
+---------------
+
+``make top-final THREADS=5`` on 4ed0084 (the working build, the same tile),
+then ``signoff run signoff/abus_top.toml -j 5 --record``. Repair at global
+route found 51 slew violations (91 buffers in 49 nets) and 1,390 hold
+endpoints (1,625 hold buffers); hold stood at +19.8 ps there. Detailed route
+ended at 0 violations after 1,804 s. The final stage gave::
+
+   worst slack max 104.3
+   worst slack min -1.2
+   final: 9219 top cells, 908 um2, 7.1% SLVT
+
+Sign-off (45.3 minutes): 28 checks passed, drc among them (0 violations on
+140 of 700 windows), levels (the tile's passing run of this GDS) and
+electrical; power 66.0 mW with the tiles, ir 0.726% on VDD and 0.547% on VSS
+from 1,296 and 1,728 feed points. Only slack failed::
+
+   fail hold/func/FF: -0.000261 ns (at least 0), u_spine.u_regs.ack_rdata[3]$_SDFF_PN0_/QN
+        to u_spine.u_axi_bridge.s_axi_rdata[3]$_SDFF_PP0_/D; 1 of 5797 endpoints miss
+
+That path had +19.8 ps at global route and lost 21 ps to the extracted
+wires. Its figures went to ``runs/signoff.csv``, and the miss to
+``signoff/pending``. ``make-signoff-2`` gave the same figures from the clean
+clone (``runs/make-signoff.rst``).
