@@ -99,7 +99,7 @@ from 1,296 and 1,728 feed points. Only slack failed::
    fail hold/func/FF: -0.000261 ns (at least 0), u_spine.u_regs.ack_rdata[3]$_SDFF_PN0_/QN
         to u_spine.u_axi_bridge.s_axi_rdata[3]$_SDFF_PP0_/D; 1 of 5797 endpoints miss
 
-That path had +19.8 ps at global route and lost 21 ps to the extracted
-wires. Its figures went to ``runs/signoff.csv``, and the miss to
+Every hold path had at least +19.8 ps at global route, so this one lost at
+least 20 ps to the extracted wires. Its figures went to ``runs/signoff.csv``, and the miss to
 ``signoff/pending``. ``make-signoff-2`` gave the same figures from the clean
 clone (``runs/make-signoff.rst``).

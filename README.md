@@ -131,7 +131,7 @@ Nothing is signed off at the top yet. What is known to be open, with where it
 was seen:
 
 - Top hold at FF misses by 0.26 ps on one endpoint (`signoff/pending`). Hold
-  repaired at global route with 20 ps of margin lost 21 ps to the extracted
+  repaired at global route with 20 ps of margin lost at least 20 ps to the extracted
   wires on that core-to-AXI path. A repair round on the routed database
   (extract, repair, route only what changed) diverged in the detailed router
   at both levels (133,084 and 275,761 markers in its first pass) and was
