@@ -15,7 +15,7 @@ include flow/own.mk
 include flow/handoff.mk
 
 
-.PHONY: ci signoff
+.PHONY: ci signoff release
 
 # what CI runs on every landing
 ci:
@@ -25,6 +25,11 @@ ci:
 # (build/signoff/summary.txt)
 signoff:
 	scripts/signoff_all.sh
+
+# the release run of a clean checkout: signoff, handoff, and signoff's
+# release bars at both levels (build/release/)
+release:
+	scripts/release.sh
 
 # layout pictures for the documents; doc/images/*.png are made here
 .PHONY: images

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# make release: the release run of a checkout. It builds and signs off both
+# levels (make signoff), builds and reads back the hand-off views (make
+# handoff), and then runs signoff with the release bars at both levels, which
+# fail on any open item. Start it from a clean checkout with an empty build
+# folder; it stops at the first step that fails.
+#
+# The release runs write their reports to build/release/NAME, so that the
+# reports of make signoff stay beside them, and --record writes their figures
+# to runs/signoff.csv. The hand-off's manifest is written before that, while
+# the checkout is still as committed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+threads=${THREADS:-5}
+jobs=${SIGNOFF_JOBS:-6}
+out=build/release
+mkdir -p "$out"
+log=$out/steps.txt
+: > "$log"
+
+commit=$(git rev-parse HEAD)
+if [[ -n $(git status --porcelain) ]]; then
+  echo "release: the checkout differs from $commit; a release starts from a clean one"
+  exit 1
+fi
+echo "release: commit $commit, threads $threads, signoff cores $jobs"
+
+# step NAME COMMAND...: runs the command, logs its result and time
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "release: step $name started $(date -u +%H:%M:%S)"
+  "$@"
+  local rc=$?
+  local result=passed
+  [ $rc -eq 0 ] || result="FAILED (exit $rc)"
+  echo "$name $result $((SECONDS - start))" >> "$log"
+  echo "release: step $name $result in $((SECONDS - start)) s"
+  return $rc
+}
+
+start=$SECONDS
+step signoff env THREADS="$threads" SIGNOFF_JOBS="$jobs" make --no-print-directory signoff \
+  > "$out/signoff.log" 2>&1 || { tail -30 "$out/signoff.log"; exit 1; }
+step handoff make --no-print-directory handoff THREADS="$threads" \
+  > "$out/handoff.log" 2>&1 || { tail -30 "$out/handoff.log"; exit 1; }
+
+# Both release runs at once. Each writes only its own level's rows of
+# runs/signoff.csv; the tile's run ends long before the top's.
+step release-tile signoff run signoff/abus_tile.toml --release --record -j "$jobs" \
+  --out "$out/abus_tile" > "$out/abus_tile.log" 2>&1 &
+tile=$!
+step release-top signoff run signoff/abus_top.toml --release --record -j "$jobs" \
+  --out "$out/abus_top" > "$out/abus_top.log" 2>&1
+top=$?
+wait $tile
+tile=$?
+echo "total $((SECONDS - start))" >> "$log"
+
+for level in abus_tile abus_top; do
+  echo "release: $level: $(tail -1 "$out/$level.log")"
+done
+git status --porcelain
+[ $tile -eq 0 ] && [ $top -eq 0 ]
