@@ -185,8 +185,8 @@ total                  100 mW     8 x 12 mW + 4.4 mW, 159 mA per rail at 0.63 V
 1.25 times             124 mW     the figure the grid was sized for
 =====================  =========  ==============================================================
 
-We sized the top so that it stays under 1.6% at the workload's power even if
-that power turned out twice the estimate, because the grid is never thinned
+The top is sized to stay under 1.6% at the workload's power even if that
+power turned out twice the estimate, because the grid is never thinned
 once routed. The drop has three parts.
 
 - Spreading in M9 and M8. Half the columns hold only one bump of a given net,

@@ -433,8 +433,8 @@ and the reset synchronizers and pipeline. That is 519 flip-flops (the 515 of
 chains 8 and 9 and the four synchronizer stages) and 13 clock gates
 (``trial_synthesis``). Nothing 256 bits wide passes through the spine. The
 ring runs from tile to tile as wire with repeaters, each tile writes its
-core's banks at its own core edge, and the tables sit in the tiles. We add no
-logic to reach the planned count.
+core's banks at its own core edge, and the tables sit in the tiles. No logic is
+added to reach the planned count.
 
 The cells that follow the width of the bus come at the top only in the
 physical flow: a buffer on each switching port (4,696 of them on the core

@@ -34,7 +34,7 @@ the same session that later ran the detailed router::
 
 ``extract_parasitics`` writes every net's wire anew and leaves out the
 router's patch rectangles, which is why ``flow/top/final.tcl`` writes its
-database before extracting. We checked this on ``7_route.odb`` by writing
+database before extracting. This was checked on ``7_route.odb`` by writing
 its DEF and running the router's own checker (``drt::check_drc``) before and
 after extraction in one session:
 

@@ -13,7 +13,7 @@ First cut
 
 M9 straps of 7 um per net under each bump column, three 1.6 um M8 wires per
 net under each bump row, and 0.544 um M7 straps every 4.32 um per net over the
-whole die. At 7.1 mW a tile, our first hand estimate, it read::
+whole die. At 7.1 mW a tile, the first hand estimate, it read::
 
    Net              : VDD
    Worstcase IR drop: 6.70e-03 V
@@ -77,7 +77,7 @@ stay out of the strips, and each strip has a 0.48 um VDD and VSS pair.
 The tile's own placed run gives 8.6 mW without a clock tree, and with an
 allowance for the tree the estimate became 12 mW a tile
 (``doc/power_grid.rst``). An earlier 20 mW figure, from a scratch placement
-of the tile, is what pushed M9 to 18 um. We kept that grid, because M8 and M9
+of the tile, is what pushed M9 to 18 um. That grid was kept, because M8 and M9
 carry only power and the dense M7 lies only over the tiles.
 
 ==============================  ==============  ==============
