@@ -350,3 +350,14 @@ something has its own record in this folder.
      - \-
      - \-
      - ``ci-e9e2617``
+   * - ci-a5d02eb
+     - a5d02eb
+     - both
+     - CI: 8 of 8 steps passed, 19 min 27 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-a5d02eb``
