@@ -361,3 +361,14 @@ something has its own record in this folder.
      - \-
      - \-
      - ``ci-a5d02eb``
+   * - tile route logs and checker
+     - e9e2617 (logs and databases of earlier runs)
+     - both
+     - analysis: router passes 0 to 3 take 101 of 106 min; 320 (tile) and 68 (top) checker markers in the stored routed databases, with and without fill
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``tile-route-time``
