@@ -206,9 +206,11 @@ own-timing-flat    FAIL     ``flat: func FF hold wns -0.3 tns -0.3 ps``, on
 own-floorplan-top  PASS     channels 3.984 um; 0 cells and 0 signal wires on M1 to M7 in the
                             keep-outs (16,427 nets); SLVT 14.6% of 25,507 tile cells and 7.1%
                             of 9,219 top cells; tile 51.6% over the L after placement
-own-ir             PASS     sign-off's power runs (tile 7.79 mW, top cells 3.69 mW); worst
-                            1.13% on VDD (``u_tile4``) and 1.23% on VSS (``u_tile4``,
-                            ``u_tile6``), bump to tile cell at 1.25x, against 3%
+own-ir             PASS     worst 1.13% on VDD (``u_tile4``) and 1.23% on VSS (``u_tile4``,
+                            ``u_tile6``), bump to tile cell at 1.25x, against 3%. The power
+                            is the check's own estimate (0.5 toggles a cycle on the data
+                            inputs, 15.3 mW a tile), which lies above sign-off's power runs
+                            (tile 7.79 mW, top cells 3.69 mW), so the drop was not scaled
 own-grid           PASS     every grid shape unchanged after routing: 18,615 at the tile,
                             85,944 at the top
 own-clock          PASS     port registers within 35.6 ps of their mean at SS (468.0 ps) and
