@@ -6,9 +6,10 @@
 # folder; it stops at the first step that fails.
 #
 # The release runs write their reports to build/release/NAME, so that the
-# reports of make signoff stay beside them, and --record writes their figures
-# to runs/signoff.csv. The hand-off's manifest is written before that, while
-# the checkout is still as committed.
+# reports of make signoff stay beside them. They compare their figures with
+# the committed runs/signoff.csv, which signoff lets no release run write:
+# figures that moved are recorded first, by SIGNOFF_RECORD=1 make signoff in
+# a run of its own, and committed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-5}
@@ -46,12 +47,11 @@ step signoff env THREADS="$threads" SIGNOFF_JOBS="$jobs" make --no-print-directo
 step handoff make --no-print-directory handoff THREADS="$threads" \
   > "$out/handoff.log" 2>&1 || { tail -30 "$out/handoff.log"; exit 1; }
 
-# Both release runs at once. Each writes only its own level's rows of
-# runs/signoff.csv; the tile's run ends long before the top's.
-step release-tile signoff run signoff/abus_tile.toml --release --record -j "$jobs" \
+# Both release runs at once, each into its own folder
+step release-tile signoff run signoff/abus_tile.toml --release -j "$jobs" \
   --out "$out/abus_tile" > "$out/abus_tile.log" 2>&1 &
 tile=$!
-step release-top signoff run signoff/abus_top.toml --release --record -j "$jobs" \
+step release-top signoff run signoff/abus_top.toml --release -j "$jobs" \
   --out "$out/abus_top" > "$out/abus_top.log" 2>&1
 top=$?
 wait $tile
