@@ -10,8 +10,9 @@ port, the sequencer and the test pins enter at the west end of the spine.
 
 Ports and cycle timing are specified in the interface document, and the
 inside of the design in the specification. The bump-to-grid plan is in the
-power grid document. Figures that come from a run name it. The latest whole
-run of ``make signoff`` is ``make-signoff-3`` (``runs/make-signoff.rst``).
+power grid document. Figures that come from a run name it. They are from
+the run of release 1.0, ``release-1.0`` (``runs/release-1.0.rst``), unless
+they name another.
 
 Placement
 ---------
@@ -107,7 +108,7 @@ them, and time every path between the two domains as a path of related
 clocks. No clock groups or false paths separate them. Any skew between ``clk``
 and ``axi_clk`` at the ports therefore comes out of the clock uncertainty
 (setup 30 ps on ``core_clk`` and 60 ps on ``axi_clk``, hold 10 ps on both) and
-out of the crossing paths' own slack. In ``make-signoff-3`` the worst
+out of the crossing paths' own slack. In ``release-1.0`` the worst
 crossing from ``core_clk`` to ``axi_clk`` keeps 18.7 ps of hold slack at FF
 and the worst from ``axi_clk`` to ``core_clk`` 40.3 ps. The top's final stage
 gives these on the flow's extraction, and flat timing of both levels on
@@ -136,34 +137,34 @@ until the mean arrival of the ``axi_clk`` registers equals that of the
        parasitics)
      - 472.0 ps
      - 317.1 ps
-     - ``make-signoff-3`` (``own-clock``)
+     - ``release-1.0`` (``own-clock``)
    * - the same registers, worst distance from that mean
      - 41.3 ps
      - 33.0 ps
-     - ``make-signoff-3`` (``own-clock``)
+     - ``release-1.0`` (``own-clock``)
    * - ``core_clk`` at the spine's registers, mean (late at SS, early at FF)
      - 482.0 ps
      - 283.2 ps
-     - ``make-signoff-3``, the top's final stage
+     - ``release-1.0``, the top's final stage
    * - ``core_clk`` inside a tile, from its ``clk`` pin (the tile's Liberty,
        midway between its shortest and longest tree paths)
      - 186.2 ps
      - 127.1 ps
-     - ``make-signoff-3``, the top's final stage
+     - ``release-1.0``, the top's final stage
    * - ``core_clk`` at the registers that exchange data with ``axi_clk``
        (``u_regs`` and ``u_reset_pipeline``), mean of each register's early
        and late arrival
      - 446.8 ps
      - 300.4 ps
-     - ``make-signoff-3``, the top's final stage
+     - ``release-1.0``, the top's final stage
    * - ``axi_clk`` at the spine's AXI registers, the same mean
      - 442.9 ps
      - 295.9 ps
-     - ``make-signoff-3``, the top's final stage
+     - ``release-1.0``, the top's final stage
    * - ``axi_clk`` registers less their ``core_clk`` partners
      - -4.0 ps
      - -4.5 ps
-     - ``make-signoff-3``, the top's final stage
+     - ``release-1.0``, the top's final stage
 
 The ``own-clock`` rows are timed flat with sign-off's parasitics. The rows of
 the top's final stage come from its log (``clock:`` lines, and ``domains:``
@@ -297,7 +298,7 @@ chain    clock             flip-flops                   length       at scan_out
 
 The tile's 4,774 flip-flops fall into chains of 596 and 597 by the stitching
 rule (``flow/common/scan.tcl``). ``own-scan`` shifted every chain on the
-routed netlists of ``make-signoff-3`` and reports 596 and 597 at the tile,
+routed netlists of ``release-1.0`` and reports 596 and 597 at the tile,
 4,768 to 4,776 at the top, 448 on chain 8 and 67 on chain 9. The longest
 chain takes 4,776 shift cycles, 47.8 us at 100 MHz. The order of every chain
 is written by the flow: ``build/tile/scan_chains.txt`` for the tile's eight
@@ -371,7 +372,7 @@ instance (``flow/common/names.tcl``).
 Known limitations
 -----------------
 
-In ``make-signoff-3`` both levels pass sign-off and every one of the
+In ``release-1.0`` both levels pass sign-off and every one of the
 project's own checks passes, so ``signoff/pending`` is empty. These items
 remain open:
 
@@ -386,7 +387,7 @@ remain open:
        unconnected, the 23 unread AXI inputs, and in each tile one repeater
        (``wire3275``) that drives a net without a load, which the route
        stage reports as dangling. None drives a loaded net.
-     - 2,797 drivers, 2,766 of them dummy loads (``make-signoff-3``,
+     - 2,797 drivers, 2,766 of them dummy loads (``release-1.0``,
        ``own-timing-flat``, listed with
        ``report_parasitic_annotation -report_unannotated`` at SS)
    * - With ``test_mode`` high, a write in flight across an AXI reset can be
@@ -394,6 +395,11 @@ remain open:
      - interface document, "Test mode"
    * - Current density has not been checked.
      - ``runs/own-checks.rst``
+   * - The drop maps and the bump-to-cell figures per tile instance are
+       drawn at ``own-ir``'s estimate of the power, about twice the
+       workload's. At the workload's power itself, sign-off gives each
+       level's worst point only.
+     - power grid document, "Results"
    * - Scan capture is not constrained as a mode.
      - ``constraints/abus_top.sdc``
 

@@ -211,8 +211,15 @@ Results
 
 Sign-off judges each level at the workload's power from its own power run
 (the bench's ``test=workload`` activity, at SS). The top is fed at its feed
-points on M9 and the tile at its M6 pin shapes. ``own-ir`` adds the top's drop
-at each tile's pins to the drop inside that tile and scales the sum by 1.25.
+points on M9 and the tile at its M6 pin shapes. ``own-ir`` runs OpenROAD's
+static analysis of each level on its own estimate of the power: 0.5 toggles
+a cycle on every data input, 15.33 mW a tile and 126.3 mW for the whole top,
+about twice what sign-off's power runs measure for the workload. It would
+scale the drop up to sign-off's power where that were the larger, which it
+is not. It adds the top's drop at each tile's pins to the drop inside that
+tile and scales the sum by 1.25. Its figures are therefore above those at
+1.25 times the workload's power. Every figure here is from the release run,
+``release-1.0`` (``runs/release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +234,7 @@ at each tile's pins to the drop inside that tile and scales the sum by 1.25.
      - 63.8 mW, of which 60.3 mW in the eight tiles (7.53 mW each)
      -
      -
-     - ``make-signoff-3``
+     - ``release-1.0``
    * - current per rail at 0.63 V, and per bump on average
      - 101.3 mA, 5.6 mA a bump
      - 101.3 mA, 5.6 mA a bump
@@ -237,33 +244,139 @@ at each tile's pins to the drop inside that tile and scales the sum by 1.25.
      - 0.345% (2.17 mV at ``clkbuf_3_4__f_clk_regs``, 66.74, 10.26)
      - 0.357% (2.25 mV at ``delaybuf_30_core_clk``, 24.35, 39.69)
      - 0.8%
-     - ``make-signoff-3``, ``abus_tile``
+     - ``release-1.0``, ``abus_tile``
    * - drop from the bumps, 1x
      - 0.675% (4.25 mV at ``delaybuf_58_core_clk``, 185.44, 68.04)
      - 0.599% (3.78 mV at ``clkbuf_1_0_0_clk_regs``, 149.2, 67.23)
      - 1.6%
-     - ``make-signoff-3``, ``abus_top``
-   * - drop from bump to tile cell, 1.25x, worst instance
+     - ``release-1.0``, ``abus_top``
+   * - drop from bump to tile cell, 1.25 times ``own-ir``'s estimate, worst
+       instance
      - 1.26% (7.91 mV, ``u_tile4``)
      - 1.37% (8.60 mV, ``u_tile4``, ``u_tile6``)
      - 3%
-     - ``make-signoff-3``, ``own-ir``
+     - ``release-1.0``, ``own-ir``
    * - grid after routing
      - every grid shape unchanged: 18,615 at the tile, 85,944 at the top
      -
      - not thinned
-     - ``make-signoff-3``, ``own-grid``
+     - ``release-1.0``, ``own-grid``
 
 The top's worst points are clock buffers in the spine, on the line of the
 middle bump row (a delay buffer of ``core_clk`` on VDD and a tree buffer on
 VSS). The tile's worst points are clock buffers too. The measured power is
 under two thirds of the estimate that the grid was sized for, so the grid has
-room for a heavier workload than the bench's. The drop maps of each rail at
-the workload's power are ``doc/images/ir_tile_VDD.png``,
-``ir_tile_VSS.png``, ``ir_top_VDD.png`` and ``ir_top_VSS.png``
-(``doc/images/README.rst`` names the databases). The tile is mapped on its
-rails and the top on M7, where its grid meets the tile pins, and the notches
-show as gaps in the top's maps.
+room for a heavier workload than the bench's.
+
+Bump to cell, by tile instance
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``own-ir`` in ``release-1.0``, at 1.25 times its estimate of the power
+(which is about twice the workload's): the drop from the bumps to each tile
+instance's M6 pins, from the analysis of the top with each tile's power
+placed on the tile, plus the drop inside the tile from the tile's own
+analysis, against the 18.9 mV (3% of 0.63 V) of the requirement. The tile's
+share is the same for every instance, since the estimate gives every tile
+the same power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - VDD: top at its pins + tile = sum
+     - VDD, % of 0.63 V
+     - VSS: top at its pins + tile = sum
+     - VSS, % of 0.63 V
+   * - ``u_tile0``
+     - 4.88 + 2.86 = 7.75 mV
+     - 1.23%
+     - 4.95 + 3.20 = 8.14 mV
+     - 1.29%
+   * - ``u_tile1``
+     - 4.22 + 2.86 = 7.08 mV
+     - 1.12%
+     - 4.15 + 3.20 = 7.34 mV
+     - 1.17%
+   * - ``u_tile2``
+     - 4.92 + 2.86 = 7.79 mV
+     - 1.24%
+     - 4.37 + 3.20 = 7.57 mV
+     - 1.20%
+   * - ``u_tile3``
+     - 4.51 + 2.86 = 7.37 mV
+     - 1.17%
+     - 3.95 + 3.20 = 7.14 mV
+     - 1.13%
+   * - ``u_tile4``
+     - 5.04 + 2.86 = 7.91 mV
+     - 1.26%
+     - 5.41 + 3.20 = 8.60 mV
+     - 1.37%
+   * - ``u_tile5``
+     - 4.54 + 2.86 = 7.40 mV
+     - 1.17%
+     - 3.27 + 3.20 = 6.47 mV
+     - 1.03%
+   * - ``u_tile6``
+     - 4.42 + 2.86 = 7.29 mV
+     - 1.16%
+     - 5.41 + 3.20 = 8.60 mV
+     - 1.37%
+   * - ``u_tile7``
+     - 4.28 + 2.86 = 7.14 mV
+     - 1.13%
+     - 3.79 + 3.20 = 6.99 mV
+     - 1.11%
+   * - the top's own cells
+     - 6.55 mV
+     - 1.04%
+     - 6.09 mV
+     - 0.97%
+
+Drop maps
+^^^^^^^^^
+
+The maps are ``own-ir``'s, from ``release-1.0``'s final databases, at its
+estimate of the power without the 1.25 factor: 15.33 mW a tile (2.0 times
+the workload's 7.53 mW) and 126.3 mW for the top (2.0 times 63.8 mW). No map
+was drawn at exactly the workload's power; sign-off's figures at that power
+are the worst points in the table above. Each is binned in 2 um squares, and its colour scale, in
+mV, is in its legend. The tile is mapped on its rails and the top on M7,
+where its grid meets the tile pins, so the notches show as gaps in the top's
+maps. ``doc/images/README.rst`` lists the databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 22 32
+
+   * - map
+     - level, rail
+     - mapped on
+     - power drawn
+     - colour scale in its legend
+   * - ``doc/images/ir_tile_VDD.png``
+     - tile, VDD
+     - M1 rails
+     - 15.33 mW
+     - 0 to 2.290 mV
+   * - ``doc/images/ir_tile_VSS.png``
+     - tile, VSS
+     - M1 rails
+     - 15.33 mW
+     - 0 to 2.557 mV
+   * - ``doc/images/ir_top_VDD.png``
+     - top, VDD
+     - M7
+     - 126.3 mW, the tiles' share on their pins
+     - 0 to 5.242 mV
+   * - ``doc/images/ir_top_VSS.png``
+     - top, VSS
+     - M7
+     - 126.3 mW, the tiles' share on their pins
+     - 0 to 4.871 mV
+
+.. image:: images/ir_top_VDD.png
+   :alt: VDD drop of the top at own-ir's power estimate, release-1.0
 
 Feed points for sign-off
 ------------------------

@@ -372,3 +372,25 @@ something has its own record in this folder.
      - \-
      - \-
      - ``tile-route-time``
+   * - release dry runs
+     - 6398d30 (make-signoff-3's databases, flow content of e9e2617)
+     - both
+     - signoff --release: tile PASS (28 checks), top PASS (30 checks)
+     - tile +11.2, top +104.3
+     - 0
+     - tile +11.6, top +11.1
+     - \-
+     - 0
+     - \-
+     - ``release-1.0``
+   * - release-1.0
+     - a5d02eb
+     - both
+     - make release from an empty build: make signoff (tile PASS, top PASS, own checks 8 of 8), make handoff (21 views read back), signoff --release tile PASS, top PASS; 4 h 38 min
+     - tile +11.2, top +104.3
+     - 0
+     - tile +11.6, top +11.1 (flat +4.6)
+     - 0
+     - 0
+     - tile 3,645 (23,032 cells), top 865 (8,554 cells)
+     - ``release-1.0``
