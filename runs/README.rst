@@ -394,3 +394,14 @@ something has its own record in this folder.
      - 0
      - tile 3,645 (23,032 cells), top 865 (8,554 cells)
      - ``release-1.0``
+   * - ci-08b2efa
+     - 08b2efa
+     - both
+     - CI: 8 of 8 steps passed, 14 min 27 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-a5d02eb``

@@ -22,3 +22,8 @@ top-early               passed    59
 
 ``ci: 8 passed, 0 failed`` in 19 min 27 s (11:47:39 to 12:07:06 UTC). The
 function lane took 1,166 s and the layout lane 363 s.
+
+The same check on a clean clone of 08b2efa, which adds to a5d02eb the fixed
+release script, documents and run records, passed 8 of 8 in 14 min 27 s
+(16:26:11 to 16:40:38 UTC; function lane 867 s, layout lane 247 s), with
+nothing else running.

@@ -68,7 +68,7 @@ unless its row names another run.
 | hand-off views | built and read back | 21 views, both levels | `release-1.0` (`make handoff`) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff `mutants`, `release-1.0` |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage`, `release-1.0` |
-| CI time | about 20 minutes | 19 min 27 s | `ci-a5d02eb` |
+| CI time | about 20 minutes | 19 min 27 s beside the release run; 14 min 27 s alone at `08b2efa` | `ci-a5d02eb` |
 
 The worst setup and hold paths of each level and mode are in `runs/paths/`.
 The drop maps of each rail are in `doc/images/` (`ir_top_VDD.png` and the
