@@ -340,8 +340,8 @@ The maps are ``own-ir``'s, from ``release-1.0``'s final databases, at its
 estimate of the power without the 1.25 factor: 15.33 mW a tile (2.0 times
 the workload's 7.53 mW) and 126.3 mW for the top (2.0 times 63.8 mW). No map
 was drawn at exactly the workload's power; sign-off's figures at that power
-are the worst points in the table above. Each is binned in 2 um squares, and its colour scale, in
-mV, is in its legend. The tile is mapped on its rails and the top on M7,
+are the worst points in the table above. Each map is binned in 2 um squares,
+and its colour scale, in mV, is in its legend. The tile is mapped on its rails and the top on M7,
 where its grid meets the tile pins, so the notches show as gaps in the top's
 maps. ``doc/images/README.rst`` lists the databases.
 

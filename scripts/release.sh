@@ -58,8 +58,9 @@ wait $tile
 tile=$?
 echo "total $((SECONDS - start))" >> "$log"
 
+# the verdict of each release run; the step's own line follows it in the log
 for level in abus_tile abus_top; do
-  echo "release: $level: $(tail -1 "$out/$level.log")"
+  echo "release: $level: $(grep '^SIGNOFF ' "$out/$level.log" | tail -1)"
 done
 git status --porcelain
 [ $tile -eq 0 ] && [ $top -eq 0 ]
