@@ -230,3 +230,13 @@ registers behind the held-open clock gates have no clock in OpenSTA, and
 their infinite arrivals entered the mean. Such pins are now left out and the
 counts are printed; the trial's ``func`` sessions and the later
 make-signoff-3 run passed.
+
+``own-ir`` draws its maps at its own power estimate. One scratch session,
+not part of the flow, tried to put sign-off's per-instance powers of the
+make-signoff-3 tile (``power/instances.tsv``, 7.53 mW) into OpenROAD's
+solver with ``psm::set_inst_power`` before ``analyze_power_grid`` on VDD.
+Only 42,272 of the 48,109 names were found as written (5.16 mW), and the
+solver reported a total of 9.68 mW and a worst drop of 4.19 mV, against
+sign-off's 2.17 mV. The set powers therefore did not replace the solver's
+own estimate, and the trial was not followed further; no map at exactly the
+workload's power was drawn.
