@@ -27,3 +27,7 @@ The same check on a clean clone of 08b2efa, which adds to a5d02eb the fixed
 release script, documents and run records, passed 8 of 8 in 14 min 27 s
 (16:26:11 to 16:40:38 UTC; function lane 867 s, layout lane 247 s), with
 nothing else running.
+
+At aeb8789 (the release script's summary line and a rewrapped document
+line), a clean clone passed 8 of 8 in 14 min 56 s (16:46:28 to 17:01:24
+UTC), with nothing else running.
