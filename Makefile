@@ -3,8 +3,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 export ROOT := $(CURDIR)
 
-# runs repeat exactly only with a fixed thread count
-THREADS ?= 4
+# Runs repeat exactly only with a fixed thread count. The released layout was
+# made at 5; a run at another count makes another layout.
+THREADS ?= 5
 export THREADS
 
 include flow/gds.mk

@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
-# make release: the release run of a checkout. It builds and signs off both
-# levels (make signoff), builds and reads back the hand-off views (make
-# handoff), and then runs signoff with the release bars at both levels, which
-# fail on any open item. Start it from a clean checkout with an empty build
-# folder; it stops at the first step that fails.
+# make release: the release run of a checkout. It builds both levels, signs
+# them off with the release bars, which fail on any open item, and runs the
+# own checks (make signoff with SIGNOFF_RELEASE=1); then it builds and reads
+# back the hand-off views (make handoff). Start it from a clean checkout with
+# an empty build folder; it stops at the first step that fails.
 #
-# The release runs write their reports to build/release/NAME, so that the
-# reports of make signoff stay beside them. They compare their figures with
-# the committed runs/signoff.csv, which signoff lets no release run write:
-# figures that moved are recorded first, by SIGNOFF_RECORD=1 make signoff in
-# a run of its own, and committed.
+# The release runs write their reports to build/signoff/NAME, where the own
+# checks and the summary read them. They compare their figures with the
+# committed runs/signoff.csv, which signoff lets no release run write:
+# figures that moved are recorded first, by SIGNOFF_RECORD=1 make signoff or
+# signoff run --record in a run of its own, and committed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-5}
@@ -42,25 +42,20 @@ step() {
 }
 
 start=$SECONDS
-step signoff env THREADS="$threads" SIGNOFF_JOBS="$jobs" make --no-print-directory signoff \
-  > "$out/signoff.log" 2>&1 || { tail -30 "$out/signoff.log"; exit 1; }
-step handoff make --no-print-directory handoff THREADS="$threads" \
-  > "$out/handoff.log" 2>&1 || { tail -30 "$out/handoff.log"; exit 1; }
-
-# Both release runs at once, each into its own folder
-step release-tile signoff run signoff/abus_tile.toml --release -j "$jobs" \
-  --out "$out/abus_tile" > "$out/abus_tile.log" 2>&1 &
-tile=$!
-step release-top signoff run signoff/abus_top.toml --release -j "$jobs" \
-  --out "$out/abus_top" > "$out/abus_top.log" 2>&1
-top=$?
-wait $tile
-tile=$?
-echo "total $((SECONDS - start))" >> "$log"
-
+step signoff env THREADS="$threads" SIGNOFF_JOBS="$jobs" SIGNOFF_RELEASE=1 \
+  make --no-print-directory signoff > "$out/signoff.log" 2>&1
+signoff=$?
 # the verdict of each release run; the step's own line follows it in the log
 for level in abus_tile abus_top; do
-  echo "release: $level: $(grep '^SIGNOFF ' "$out/$level.log" | tail -1)"
+  echo "release: $level: $(grep '^SIGNOFF ' "build/signoff/$level.log" 2>/dev/null | tail -1)"
 done
+if [ $signoff -ne 0 ]; then
+  tail -30 "$out/signoff.log"
+  exit 1
+fi
+step handoff make --no-print-directory handoff THREADS="$threads" \
+  > "$out/handoff.log" 2>&1 || { tail -30 "$out/handoff.log"; exit 1; }
+echo "total $((SECONDS - start))" >> "$log"
+# a release leaves its checkout as it found it
 git status --porcelain
-[ $tile -eq 0 ] && [ $top -eq 0 ]
+[ -z "$(git status --porcelain)" ]

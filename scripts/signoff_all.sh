@@ -7,10 +7,19 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-5}
 jobs=${SIGNOFF_JOBS:-6}
-# SIGNOFF_RECORD=1 writes each level's figures into runs/signoff.csv
+# SIGNOFF_RECORD=1 writes each level's figures into runs/signoff.csv.
+# SIGNOFF_RELEASE=1 runs both levels with the release bars (make release),
+# which compare the figures with that file and cannot write it.
 record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ] && [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE exclude each other; record in a run of its own"
+  exit 2
+fi
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
+fi
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  record=(--release)
 fi
 out=build/signoff
 steps=$out/steps.txt

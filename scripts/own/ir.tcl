@@ -1,71 +1,116 @@
 # Static IR drop of one level at the workload's power, with a drop map per rail
-set project_root [file normalize [file join [file dirname [info script]] ../..]]
+#
+# Each instance draws the power that sign-off's power run gave it: its
+# instances.tsv, from the workload's own activity over the window that the
+# limits name. A tile at the top draws the sum of the tile's own table.
+#
+# No Liberty is read here. The solver adds the timing engine's own power of
+# every instance that has a Liberty cell to the power set for it (the two
+# currents add up at the instance's nodes), so with Liberty loaded the set
+# powers would come on top of an activity estimate. Without it, the set
+# powers are the whole load, and the solver's total is checked against them.
 set level $::env(IR_LEVEL)
 set work $::env(IR_WORK)
 set supply 0.63
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
 
-if {$level eq "tile"} {
-  source $project_root/flow/tile/settings.tcl
-  source $project_root/flow/common/asap7.tcl
-  read_db $::env(IR_DB)
-  read_sdc $tile_sdc
-  source $kit_dir/setRC.tcl
-} else {
-  set stage_input $::env(IR_DB)
-  source $project_root/flow/top/open.tcl
-}
+read_db $::env(IR_DB)
 set block [ord::get_db_block]
-estimate_parasitics -placement
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 
-# Power is estimated with the activity that the flow's own IR stage assumes:
-# random data at every data input and quiet control inputs. The tiles at the
-# top draw the tile's own figure.
-set_power_activity -input -activity 0.5 -duty 0.5
-set quiet [get_ports -quiet {rst_n axi_rst_n tile_id* scan_* test_mode cfg_* arb_* ack_*}]
-if {[llength $quiet]} {
-  set_power_activity -input_ports $quiet -activity 0.0
+# The kit's layer resistances (setRC.tcl) are in kOhm per um of a wire of the
+# layer's width, and kOhm per cut. Without Liberty the timing engine has no
+# units to take them in, so they are written into the technology as ohms per
+# square and per cut, which the solver reads when the engine has none.
+proc set_layer_rc {args} {
+  set options [dict create {*}$args]
+  set layer [$::tech findLayer [dict get $options [expr {[dict exists $options -layer] ? "-layer" : "-via"}]]]
+  set ohms [expr {[dict get $options -resistance] * 1e3}]
+  if {[$layer getType] eq "ROUTING"} {
+    set ohms [expr {$ohms * [$layer getWidth] / double($::dbu)}]
+  }
+  $layer setResistance $ohms
+}
+proc set_wire_rc {args} {}
+source $kit_dir/setRC.tcl
+if {$level eq "top"} {
+  # M8 and M9 carry no resistance in the platform, which stops the drop analysis
+  set_layer_rc -layer M8 -resistance 0.01
+  set_layer_rc -layer M9 -resistance 0.01
 }
 set scene [sta::cmd_scene]
-set cells_power [lindex [sta::design_power $scene] 3]
-set tiles 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    if {[lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3] != 0.0} {
-      error "[$inst getName] has power in its timing view, which the solver would add to the figure set here"
-    }
-    set_pdnsim_inst_power -inst [$inst getName] -power $::env(IR_TILE_POWER)
-    incr tiles
-  }
-}
-set total [expr {$cells_power + $tiles * $::env(IR_TILE_POWER)}]
-puts [format "ir: %s power estimated at %.2f mW, %d tiles at %.2f mW and %.2f mW in the %s's own cells" $level \
-  [expr {$total * 1e3}] $tiles [expr {$::env(IR_TILE_POWER) * 1e3}] [expr {$cells_power * 1e3}] $level]
 
-# Instance powers set here add to the estimate in the solver instead of
-# replacing it, so sign-off's power run is used as a scale. The drop is
-# multiplied by its total over the estimate's where that is above one.
-set factor 1.0
-if {$::env(IR_POWER) ne ""} {
-  set stream [open $::env(IR_POWER)]
+# instance name -> watts, from the power run's table
+proc read_powers {path} {
+  set stream [open $path]
   set lines [split [string trim [read $stream]] \n]
   close $stream
   set header [split [string tolower [lindex $lines 0]] \t]
   set name_column [lsearch -regexp $header {^(instance|name)$}]
   set power_column [lsearch -regexp $header {^(total|power)(_(mw|w))?$}]
   if {$name_column < 0 || $power_column < 0} {
-    error "$::env(IR_POWER): no instance and total power columns in '[lindex $lines 0]'"
+    error "$path: no instance and total power columns in '[lindex $lines 0]'"
   }
   set unit [expr {[string match *_mw [lindex $header $power_column]] ? 1e-3 : 1.0}]
-  set signoff_power 0.0
+  set powers [dict create]
   foreach line [lrange $lines 1 end] {
-    set signoff_power [expr {$signoff_power + [lindex [split $line \t] $power_column] * $unit}]
+    set fields [split $line \t]
+    if {[llength $fields] != [llength $header]} {
+      error "$path: a line with [llength $fields] fields under [llength $header] columns: '$line'"
+    }
+    set value [lindex $fields $power_column]
+    if {![string is double -strict $value]} {
+      error "$path: '$value' is not a power, on '$line'"
+    }
+    dict set powers [string map {\\ {}} [lindex $fields $name_column]] [expr {$value * $unit}]
   }
-  set factor [expr {max(1.0, $signoff_power / $total)}]
-  puts [format "ir: %s power %.2f mW in %s, drop scaled by %.3f" $level [expr {$signoff_power * 1e3}] \
-    $::env(IR_POWER) $factor]
+  if {[dict size $powers] == 0} {
+    error "$path holds no instance"
+  }
+  return $powers
 }
+
+if {$::env(IR_POWER) eq ""} {
+  error "no power run given"
+}
+set powers [read_powers $::env(IR_POWER)]
+set tile_power $::env(IR_TILE_POWER)
+
+set total 0.0
+set cells_power 0.0
+set tiles 0
+set matched 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] isBlock]} {
+    set power $tile_power
+    incr tiles
+  } elseif {[dict exists $powers $name]} {
+    set power [dict get $powers $name]
+    set cells_power [expr {$cells_power + $power}]
+    incr matched
+  } else {
+    continue
+  }
+  dict unset powers $name
+  if {$power > 0.0} {
+    psm::set_inst_power $inst $scene $power
+  }
+  set total [expr {$total + $power}]
+}
+# Every instance of the table is in the layout; cells of the layout that the
+# table leaves out draw nothing and are counted.
+set missing [dict size $powers]
+if {$missing > 0} {
+  error "[dict keys [lrange $powers 0 9]]: $missing instances of $::env(IR_POWER) are not in $::env(IR_DB)"
+}
+set unlisted [expr {[llength [$block getInsts]] - $matched - $tiles}]
+puts [format "ir: %s power %.3f mW from %s: %d cells at %.3f mW, %d tiles at %.3f mW, %d cells unlisted" \
+  $level [expr {$total * 1e3}] $::env(IR_POWER) $matched [expr {$cells_power * 1e3}] $tiles \
+  [expr {$tile_power * 1e3}] $unlisted]
 set stream [open $work/${level}_power.txt w]
-puts $stream "$total $factor"
+puts $stream "$total 1.0"
 close $stream
 
 # tile outlines
@@ -81,7 +126,8 @@ foreach inst [$block getInsts] {
 close $stream
 
 # The tile is fed at its M6 straps, as it is at the top. The top is fed at
-# its bumps.
+# its bumps. The solver prints its total power, which ir.sh compares with the
+# figure above.
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
