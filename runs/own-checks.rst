@@ -240,3 +240,40 @@ solver reported a total of 9.68 mW and a worst drop of 4.19 mV, against
 sign-off's 2.17 mV. The set powers therefore did not replace the solver's
 own estimate, and the trial was not followed further; no map at exactly the
 workload's power was drawn.
+
+At sign-off's instance powers
+-----------------------------
+
+Since 8dc2b8e ``own-ir`` draws no power of its own. Every cell draws the
+power that sign-off's power run gave it (``power/instances.tsv`` of each
+level, from the workload's activity over the window that the limits name),
+and every tile at the top draws the sum of the tile's table. Three scratch
+sessions on release-1.0's tile database and its whole-run power table
+(7.533 mW, 48,109 instances) found why the trial above went wrong:
+
+- Names. The table strips the backslashes of escaped names; the database
+  keeps them. With both sides stripped, all 48,109 names of the table are
+  found, and the check now fails when one is not
+  (``tests/cases/own_ir_unknown.tsv``:
+  ``u_ring.no_such_cell: 1 instances of tests/cases/own_ir_unknown.tsv are
+  not in build/tile/6_final.odb``, ``own-ir: FAIL (the tile's analysis did
+  not finish)``).
+- The solver's load. OpenROAD's solver takes the timing engine's own power
+  for every instance with a Liberty cell and then adds the power set for it,
+  on the same nodes; its printed total counts the set figure in place of
+  the engine's, so it hides the sum. With Liberty loaded, the SS libraries
+  and a 1 ns clock, the same table gave a printed total of 7.53 mW and a
+  worst drop of 4.27 mV (VDD) and 4.87 mV (VSS); with no Liberty, 7.53 mW and
+  2.17 mV and 2.27 mV, which are sign-off's figures for that table (2.17 and
+  2.25 mV). In the earlier trial the 5,837 names not found would have drawn
+  the engine's estimate in the printed total, which would explain its
+  9.68 mW; that trial was not repeated.
+- Units. Without Liberty the timing engine has no units for the kit's layer
+  resistances (``setRC.tcl``, kOhm per um), so the check writes them into the
+  technology as ohms per square and per cut, which the solver reads when the
+  engine has none.
+
+The check now loads no Liberty, and compares the solver's printed total for
+each rail with the power it set; they differ by more than 0.5% only if a
+load was lost or added. On the bad input of 80 mW in one tile cell
+(``OWN_TILE_POWER=own_ir_power.tsv``) it fails on all 18 sums, as before.

@@ -9,7 +9,7 @@ abus_tile,excepted_endpoints,0
 abus_tile,exceptions,2
 abus_tile,hold_slack_ns,0.011568
 abus_tile,period_ns,1
-abus_tile,power_mw,7.53273
+abus_tile,power_mw,10.437
 abus_tile,setup_slack_ns,0.011177
 abus_tile,synth_cells,19627
 abus_tile,timed_endpoints,21114
@@ -25,7 +25,7 @@ abus_top,exceptions,6
 abus_top,hold_slack_ns,0.011117
 abus_top,max_delays_ns,3
 abus_top,period_ns,1
-abus_top,power_mw,63.8119
+abus_top,power_mw,87.5564
 abus_top,setup_slack_ns,0.104288
 abus_top,synth_cells,2037
 abus_top,timed_endpoints,16636

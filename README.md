@@ -122,7 +122,7 @@ Open, none of them a sign-off miss:
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: CI's checks on every landing (`make ci`), about 20 minutes |
-| `THREADS=5 make release` | the release run of a clean checkout: `make signoff`, `make handoff`, and `signoff run --release` at both levels into `build/release/` (4 h 38 min from an empty `build/` at `THREADS=5`) |
+| `make release` | the release run of a clean checkout: `make signoff` with `signoff`'s release bars at both levels (`SIGNOFF_RELEASE=1`), then `make handoff`; steps and times in `build/release/` |
 | `make signoff` | both levels to GDS, `signoff` at each level, the own checks, and `build/signoff/summary.txt`; with `SIGNOFF_RECORD=1` the runs also write `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, the bump map), each read back once, with `MANIFEST.tsv` (`doc/handoff.rst`) |
 | `make tile-place`, `make top-place` | a level through placement, each stage saving a database under `build/` |
@@ -132,8 +132,10 @@ Open, none of them a sign-off miss:
 | `scripts/path_excerpts.sh` | the worst paths of each level and mode, from the sign-off reports, into `runs/paths/` |
 | `make model` | the protocol models (outside CI, about 6 minutes) |
 
-Pin the thread count: the flows repeat exactly only at a fixed one, and the
-figures above are at `THREADS=5`. Each stage is redone when the content of
+The flows repeat exactly only at a fixed thread count. `THREADS` defaults to
+5, the count at which the released layout was made, and every figure above
+is at 5. A run at another count makes another layout, which is not the
+released one and is not signed off by these figures. Each stage is redone when the content of
 its inputs changes, so a `build/` folder kept from an earlier checkout is
 reused where it still fits.
 
