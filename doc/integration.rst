@@ -333,9 +333,17 @@ M8, M9     power only, over the whole die, the notches included
 The requirement allows a static drop of 3% per rail at 1.25 times the peak
 workload's power, from the bump to every cell of every tile instance. That is
 2.4% at the workload's power, shared out as 0.8% inside a tile and 1.6% from
-the bumps to the tile pins. The power grid document gives the drop of each
-level, the power and the current per bump from the latest run, and the drop
-maps of each rail.
+the bumps to the tile pins. The peak workload is the bench's full-rate
+broadcast, and power is counted over its window (6,205 to 18,609 ns of the
+workload run). In ``window-1.0`` (``runs/window-1.0.rst``, on release 1.0's
+layout) a tile draws 10.44 mW and the whole bus 87.6 mW at SS, 139 mA per
+rail at 0.63 V. The drop is 0.410% (VDD) and 0.370% (VSS) inside a tile and
+0.731% and 0.660% from the bumps, and from the bump to the worst tile cell
+1.05% and 1.04% at 1.25 times that power. Release 1.0's figures (7.53 and
+63.8 mW, and the drops at them) were averages over the whole workload run,
+less than half of it at full rate, and are replaced by these. The power grid
+document gives the drop of each level, the drop per tile instance and the
+drop maps of each rail, all at the windowed power.
 
 Hand-off views
 --------------
@@ -395,11 +403,9 @@ remain open:
      - interface document, "Test mode"
    * - Current density has not been checked.
      - ``runs/own-checks.rst``
-   * - The drop maps and the bump-to-cell figures per tile instance are
-       drawn at ``own-ir``'s estimate of the power, about twice the
-       workload's. At the workload's power itself, sign-off gives each
-       level's worst point only.
-     - power grid document, "Results"
+   * - Power and drop leave out glitch power: the workload's activity comes
+       from a simulation without cell delays.
+     - power grid document, "Caveats"
    * - Scan capture is not constrained as a mode.
      - ``constraints/abus_top.sdc``
 

@@ -209,17 +209,29 @@ once routed. The drop has three parts.
 Results
 -------
 
-Sign-off judges each level at the workload's power from its own power run
-(the bench's ``test=workload`` activity, at SS). The top is fed at its feed
-points on M9 and the tile at its M6 pin shapes. ``own-ir`` runs OpenROAD's
-static analysis of each level on its own estimate of the power: 0.5 toggles
-a cycle on every data input, 15.33 mW a tile and 126.3 mW for the whole top,
-about twice what sign-off's power runs measure for the workload. It would
-scale the drop up to sign-off's power where that were the larger, which it
-is not. It adds the top's drop at each tile's pins to the drop inside that
-tile and scales the sum by 1.25. Its figures are therefore above those at
-1.25 times the workload's power. Every figure here is from the release run,
-``release-1.0`` (``runs/release-1.0.rst``).
+Sign-off judges each level at the workload's power from its own power run:
+the bench's ``test=workload`` activity at SS, counted over the full-rate
+broadcast, the window from ``workload_start_ns`` to ``workload_end_ns``
+(6,205 to 18,609 ns of the 27,165.6 ns run) that the limits name. The top is
+fed at its feed points on M9 and the tile at its M6 pin shapes. ``own-ir``
+runs OpenROAD's static analysis of each level with the same power: every cell
+draws the figure of sign-off's per-instance table, and every tile at the top
+the sum of the tile's table. It checks that the solver's total is the power
+it set, adds the top's drop at each tile's pins to the drop inside that tile,
+and scales the sum by 1.25, which is exact for a static solve, whose drop is
+linear in the load currents. Every figure here is from ``window-1.0``
+(``runs/window-1.0.rst``): sign-off's runs with ``--record`` and ``own-ir``
+on release 1.0's databases.
+
+Release 1.0's power and drop figures (tile 7.53 mW, top 63.8 mW; drops of
+0.345% and 0.357% in the tile and 0.675% and 0.599% from the bumps) were
+averages over the whole workload run, less than half of which is at full
+rate. ``window-1.0`` replaces them. Its bump-to-cell figures also replace
+release 1.0's, which were at ``own-ir``'s own toggle-rate estimate of the
+power (15.33 mW a tile, 126.3 mW for the top); those stay in
+``runs/release-1.0.rst`` as a bound: they lie above the figures below
+(1.26% and 1.37% at the worst instance) because the estimate is above the
+windowed power.
 
 .. list-table::
    :header-rows: 1
@@ -230,54 +242,72 @@ tile and scales the sum by 1.25. Its figures are therefore above those at
      - VSS
      - limit
      - run
-   * - power at SS, ``test=workload``
-     - 63.8 mW, of which 60.3 mW in the eight tiles (7.53 mW each)
+   * - power at SS, ``test=workload``, full-rate window
+     - 87.6 mW, of which 83.5 mW in the eight tiles (10.44 mW each) and
+       4.06 mW in the top's own cells
      -
      -
-     - ``release-1.0``
+     - ``window-1.0``
    * - current per rail at 0.63 V, and per bump on average
-     - 101.3 mA, 5.6 mA a bump
-     - 101.3 mA, 5.6 mA a bump
+     - 139.0 mA, 7.7 mA a bump
+     - 139.0 mA, 7.7 mA a bump
      -
      - from the power above
    * - drop inside the tile, 1x
-     - 0.345% (2.17 mV at ``clkbuf_3_4__f_clk_regs``, 66.74, 10.26)
-     - 0.357% (2.25 mV at ``delaybuf_30_core_clk``, 24.35, 39.69)
+     - 0.410% (2.58 mV at ``output2822``, 78.92, 57.78)
+     - 0.370% (2.33 mV at ``output2781``, 73.04, 57.51)
      - 0.8%
-     - ``release-1.0``, ``abus_tile``
+     - ``window-1.0``, ``abus_tile``
    * - drop from the bumps, 1x
-     - 0.675% (4.25 mV at ``delaybuf_58_core_clk``, 185.44, 68.04)
-     - 0.599% (3.78 mV at ``clkbuf_1_0_0_clk_regs``, 149.2, 67.23)
+     - 0.731% (4.60 mV at ``delaybuf_58_core_clk``, 185.44, 68.04)
+     - 0.660% (4.16 mV at ``axi_clk_delay_115759``, 6.59, 63.45)
      - 1.6%
-     - ``release-1.0``, ``abus_top``
-   * - drop from bump to tile cell, 1.25 times ``own-ir``'s estimate, worst
+     - ``window-1.0``, ``abus_top``
+   * - drop from bump to tile cell, 1.25 times the windowed power, worst
        instance
-     - 1.26% (7.91 mV, ``u_tile4``)
-     - 1.37% (8.60 mV, ``u_tile4``, ``u_tile6``)
+     - 1.05% (6.62 mV, ``u_tile4``)
+     - 1.04% (6.58 mV, ``u_tile4``, ``u_tile6``)
      - 3%
-     - ``release-1.0``, ``own-ir``
+     - ``window-1.0``, ``own-ir``
    * - grid after routing
      - every grid shape unchanged: 18,615 at the tile, 85,944 at the top
      -
      - not thinned
      - ``release-1.0``, ``own-grid``
 
-The top's worst points are clock buffers in the spine, on the line of the
-middle bump row (a delay buffer of ``core_clk`` on VDD and a tree buffer on
-VSS). The tile's worst points are clock buffers too. The measured power is
-under two thirds of the estimate that the grid was sized for, so the grid has
-room for a heavier workload than the bench's.
+The tile's worst points are the core-side output buffers at its north edge,
+which drive the fan-out to the core's banks; over the whole run they had been
+clock buffers. The top's worst points are delay buffers in the spine's clock
+paths: the ``core_clk`` delay buffer on the line of the middle bump row on
+VDD, and a buffer of the ``axi_clk`` chain at the west edge on VSS.
+
+The windowed power is 88% of the 100 mW that the grid was sized for (a tile
+10.44 mW against 12 mW with its clock tree, the top's cells 4.06 mW against
+4.4 mW), and 1.25 times it, 109.4 mW, is under the 124 mW of the sizing. No
+bar failed, so the grid was not changed.
+
+Drop budget at the windowed power:
+
+======================  ============  =========================  ===============
+share                   limit         windowed workload          margin
+======================  ============  =========================  ===============
+inside a tile, 1x       0.8%          0.410% VDD, 0.370% VSS     0.39%
+bumps to tile pins, 1x  1.6%          0.731% VDD, 0.660% VSS     0.87%
+bump to tile cell,      3%            1.05% VDD, 1.04% VSS       1.95%
+1.25x                                 (worst instance)
+======================  ============  =========================  ===============
 
 Bump to cell, by tile instance
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``own-ir`` in ``release-1.0``, at 1.25 times its estimate of the power
-(which is about twice the workload's): the drop from the bumps to each tile
-instance's M6 pins, from the analysis of the top with each tile's power
-placed on the tile, plus the drop inside the tile from the tile's own
-analysis, against the 18.9 mV (3% of 0.63 V) of the requirement. The tile's
-share is the same for every instance, since the estimate gives every tile
-the same power.
+``own-ir`` in ``window-1.0``, at 1.25 times the windowed workload power: the
+drop from the bumps to each tile instance's M6 pins, from the analysis of the
+top with each tile's power placed on the tile, plus the drop inside the tile
+from the tile's own analysis, against the 18.9 mV (3% of 0.63 V) of the
+requirement. The tile's share is the same for every instance, since every
+tile draws the tile's own run's power. The top's analysis puts each tile's
+power on its pins, so the top's share is the drop where the tile's M6 pins
+meet the top's M7.
 
 .. list-table::
    :header-rows: 1
@@ -288,62 +318,62 @@ the same power.
      - VSS: top at its pins + tile = sum
      - VSS, % of 0.63 V
    * - ``u_tile0``
-     - 4.88 + 2.86 = 7.75 mV
-     - 1.23%
-     - 4.95 + 3.20 = 8.14 mV
-     - 1.29%
-   * - ``u_tile1``
-     - 4.22 + 2.86 = 7.08 mV
-     - 1.12%
-     - 4.15 + 3.20 = 7.34 mV
-     - 1.17%
-   * - ``u_tile2``
-     - 4.92 + 2.86 = 7.79 mV
-     - 1.24%
-     - 4.37 + 3.20 = 7.57 mV
-     - 1.20%
-   * - ``u_tile3``
-     - 4.51 + 2.86 = 7.37 mV
-     - 1.17%
-     - 3.95 + 3.20 = 7.14 mV
-     - 1.13%
-   * - ``u_tile4``
-     - 5.04 + 2.86 = 7.91 mV
-     - 1.26%
-     - 5.41 + 3.20 = 8.60 mV
-     - 1.37%
-   * - ``u_tile5``
-     - 4.54 + 2.86 = 7.40 mV
-     - 1.17%
-     - 3.27 + 3.20 = 6.47 mV
-     - 1.03%
-   * - ``u_tile6``
-     - 4.42 + 2.86 = 7.29 mV
-     - 1.16%
-     - 5.41 + 3.20 = 8.60 mV
-     - 1.37%
-   * - ``u_tile7``
-     - 4.28 + 2.86 = 7.14 mV
-     - 1.13%
-     - 3.79 + 3.20 = 6.99 mV
-     - 1.11%
-   * - the top's own cells
-     - 6.55 mV
+     - 3.36 + 3.17 = 6.53 mV
      - 1.04%
-     - 6.09 mV
+     - 3.39 + 2.87 = 6.25 mV
+     - 0.99%
+   * - ``u_tile1``
+     - 2.90 + 3.17 = 6.07 mV
+     - 0.96%
+     - 2.85 + 2.87 = 5.72 mV
+     - 0.91%
+   * - ``u_tile2``
+     - 3.39 + 3.17 = 6.56 mV
+     - 1.04%
+     - 2.99 + 2.87 = 5.86 mV
+     - 0.93%
+   * - ``u_tile3``
+     - 3.09 + 3.17 = 6.26 mV
+     - 0.99%
+     - 2.71 + 2.87 = 5.57 mV
+     - 0.88%
+   * - ``u_tile4``
+     - 3.45 + 3.17 = 6.62 mV
+     - 1.05%
+     - 3.71 + 2.87 = 6.58 mV
+     - 1.04%
+   * - ``u_tile5``
+     - 3.12 + 3.17 = 6.29 mV
+     - 1.00%
+     - 2.24 + 2.87 = 5.10 mV
+     - 0.81%
+   * - ``u_tile6``
+     - 3.04 + 3.17 = 6.21 mV
+     - 0.99%
+     - 3.71 + 2.87 = 6.58 mV
+     - 1.04%
+   * - ``u_tile7``
+     - 2.94 + 3.17 = 6.11 mV
      - 0.97%
+     - 2.60 + 2.87 = 5.47 mV
+     - 0.87%
+   * - the top's own cells
+     - 5.79 mV
+     - 0.92%
+     - 5.07 mV
+     - 0.81%
 
 Drop maps
 ^^^^^^^^^
 
-The maps are ``own-ir``'s, from ``release-1.0``'s final databases, at its
-estimate of the power without the 1.25 factor: 15.33 mW a tile (2.0 times
-the workload's 7.53 mW) and 126.3 mW for the top (2.0 times 63.8 mW). No map
-was drawn at exactly the workload's power; sign-off's figures at that power
-are the worst points in the table above. Each map is binned in 2 um squares,
-and its colour scale, in mV, is in its legend. The tile is mapped on its rails and the top on M7,
-where its grid meets the tile pins, so the notches show as gaps in the top's
-maps. ``doc/images/README.rst`` lists the databases.
+The maps are ``own-ir``'s, from release 1.0's final databases, at the
+windowed workload power without the 1.25 factor: 10.44 mW in the tile, and
+87.6 mW for the top, of which each tile's 10.44 mW is drawn at its pins. They
+come from ``window-1.0``. Each map is binned in 2 um squares, and its colour
+scale, in mV, is in its legend; the scale runs from 0 to the analysis's worst
+drop. The tile is mapped on its rails and the top on M7, where its grid meets
+the tile pins, so the notches show as gaps in the top's maps.
+``doc/images/README.rst`` lists the databases.
 
 .. list-table::
    :header-rows: 1
@@ -357,26 +387,26 @@ maps. ``doc/images/README.rst`` lists the databases.
    * - ``doc/images/ir_tile_VDD.png``
      - tile, VDD
      - M1 rails
-     - 15.33 mW
-     - 0 to 2.290 mV
+     - 10.44 mW
+     - 0 to 2.538 mV
    * - ``doc/images/ir_tile_VSS.png``
      - tile, VSS
      - M1 rails
-     - 15.33 mW
-     - 0 to 2.557 mV
+     - 10.44 mW
+     - 0 to 2.292 mV
    * - ``doc/images/ir_top_VDD.png``
      - top, VDD
      - M7
-     - 126.3 mW, the tiles' share on their pins
-     - 0 to 5.242 mV
+     - 87.6 mW, the tiles' share on their pins
+     - 0 to 4.633 mV
    * - ``doc/images/ir_top_VSS.png``
      - top, VSS
      - M7
-     - 126.3 mW, the tiles' share on their pins
-     - 0 to 4.871 mV
+     - 87.6 mW, the tiles' share on their pins
+     - 0 to 4.058 mV
 
 .. image:: images/ir_top_VDD.png
-   :alt: VDD drop of the top at own-ir's power estimate, release-1.0
+   :alt: VDD drop of the top at the windowed workload power, window-1.0
 
 Feed points for sign-off
 ------------------------
@@ -396,7 +426,9 @@ Caveats
 -------
 
 The drop figures rest on sign-off's power runs at SS with the bench's
-workload, and on one extraction for all corners. Current density in the grid
+workload over its full-rate window, whose activity comes from a simulation
+without cell delays (glitch power is left out), and on one extraction for
+all corners. Current density in the grid
 was not looked at. The bump positions follow the die, which follows the tile
 outline. If the outline changes, ``flow/top/bumps.tcl`` must be moved with
 it, and the worst points move with the notches, which sit under different

@@ -334,8 +334,11 @@ IR drop budget
 The requirement allows 3% per rail at 1.25 times the peak workload's power,
 which is 2.4% at 1.0 times. The drops of the two levels add, so the limit is
 shared out as 0.8% inside a tile and 1.6% from the bumps to the tile pins. The
-sign-off configurations judge each level at 1.0 times with these shares; the
-project's own IR script checks the sum at 1.25 times.
+sign-off configurations judge each level at 1.0 times with these shares, at
+the power of the workload's full-rate window; the project's own IR script
+checks the sum at 1.25 times that power. In ``window-1.0`` the shares are
+0.410% (tile) and 0.731% (bumps to tile pins) on VDD, and the sum at 1.25
+times is 1.05% at the worst tile instance (``doc/power_grid.rst``).
 
 Timing budgets
 --------------

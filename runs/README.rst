@@ -405,3 +405,25 @@ something has its own record in this folder.
      - \-
      - \-
      - ``ci-a5d02eb``
+   * - ci-aeb8789
+     - aeb8789
+     - both
+     - CI: 8 of 8 steps passed, 14 min 56 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-a5d02eb``
+   * - window-1.0
+     - 370df4d (release-1.0's databases); own-ir of 8dc2b8e
+     - both
+     - signoff --record with power over the full-rate window: tile PASS (27 passed), top PASS (29 passed); own-ir PASS; tile 10.44 mW, top 87.6 mW
+     - tile +11.2, top +104.3
+     - 0
+     - tile +11.6, top +11.1
+     - \-
+     - 0
+     - \-
+     - ``window-1.0``

@@ -60,10 +60,10 @@ unless its row names another run.
 | tile utilization | 52% | 51.2% of the L after placement (taps aside) | `release-1.0` (`own-floorplan-top`) |
 | channels between tiles | at most 10 um | 3.984 um | `release-1.0` (`own-floorplan-top`) |
 | SLVT share | at most 32% of cells | tile 16.2% of 23,032, top 7.7% of 8,554 | `release-1.0` |
-| power at SS, `test=workload` | | tile 7.53 mW; top 63.8 mW, 60.3 mW of it in the tiles | `release-1.0` |
-| static IR drop in the tile, 1x | 0.8% per rail | VDD 0.345%, VSS 0.357% | `release-1.0` |
-| static IR drop, bumps to tile pins, 1x | 1.6% per rail | VDD 0.675%, VSS 0.599% | `release-1.0` |
-| IR drop, bump to tile cell, 1.25x | 3% per rail | VDD 1.26%, VSS 1.37% (worst instance), at 1.25 times `own-ir`'s power estimate, which is twice the workload's | `release-1.0` (`own-ir`) |
+| power at SS, `test=workload`, full-rate window | | tile 10.44 mW; top 87.6 mW, 83.5 mW of it in the tiles | `window-1.0` |
+| static IR drop in the tile, 1x | 0.8% per rail | VDD 0.410%, VSS 0.370% | `window-1.0` |
+| static IR drop, bumps to tile pins, 1x | 1.6% per rail | VDD 0.731%, VSS 0.660% | `window-1.0` |
+| IR drop, bump to tile cell, 1.25x | 3% per rail | VDD 1.05%, VSS 1.04% (worst instance), at 1.25 times the windowed power | `window-1.0` (`own-ir`) |
 | grid after routing | not thinned | every grid shape unchanged at both levels | `release-1.0` (`own-grid`) |
 | hand-off views | built and read back | 21 views, both levels | `release-1.0` (`make handoff`) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff `mutants`, `release-1.0` |
@@ -110,12 +110,10 @@ Open, none of them a sign-off miss:
   GDS and once from the tile's; the shapes coincide and DRC and LVS pass.
 - The comment in `flow/top/pdn.tcl` on where the M9 groups sit is 0.8 um off
   the drawn straps; `doc/power_grid.rst` gives the drawn positions.
-- The drop maps and `own-ir`'s figures per tile instance are at `own-ir`'s
-  own power estimate, about twice the workload's power; at the workload's
-  power itself only sign-off's worst point per level is given
-  (`doc/power_grid.rst`).
 - `scripts/release.sh` and `scripts/signoff_all.sh` each define the same
   small step-timing function.
+- The workload's activity comes from a simulation without cell delays, so
+  glitch power is not in the power or drop figures.
 
 ## Commands
 
