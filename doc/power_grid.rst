@@ -221,7 +221,10 @@ it set, adds the top's drop at each tile's pins to the drop inside that tile,
 and scales the sum by 1.25, which is exact for a static solve, whose drop is
 linear in the load currents. Every figure here is from ``window-1.0``
 (``runs/window-1.0.rst``): sign-off's runs with ``--record`` and ``own-ir``
-on release 1.0's databases.
+on release 1.0's databases. The release run of release 1.0.1,
+``release-1.0.1`` (``runs/release-1.0.1.rst``), rebuilt the same layout from
+nothing and gave every one of these figures again, and the same four maps
+byte for byte.
 
 Release 1.0's power and drop figures (tile 7.53 mW, top 63.8 mW; drops of
 0.345% and 0.357% in the tile and 0.675% and 0.599% from the bumps) were
@@ -273,7 +276,7 @@ windowed power.
      - every grid shape unchanged: 18,615 at the tile, 85,944 at the top
      -
      - not thinned
-     - ``release-1.0``, ``own-grid``
+     - ``release-1.0.1``, ``own-grid``
 
 The tile's worst points are the core-side output buffers at its north edge,
 which drive the fan-out to the core's banks; over the whole run they had been

@@ -202,7 +202,7 @@ Both levels build their trees from SLVT buffers (BUFx4, BUFx8 and BUFx12f,
 with a BUFx16f root), and every clock gate becomes ``ICGx2_ASAP7_75t_SL``
 before the tree is built, so that gated and free branches scale alike from SS
 to FF. The tile's tree reaches its registers at about 219 ps at SS and 140 ps
-at FF (mean, the tile's sign-off in ``release-1.0``).
+at FF (mean, the tile's sign-off in ``release-1.0.1``).
 
 At the top, ``core_clk`` serves the spine's registers and the eight tiles'
 ``clk`` pins, each through a BUFx8 of its own beside the pin. The tree builder
@@ -220,12 +220,12 @@ stage judges the arrivals with clock wires estimated on M7. The long
 ``core_clk`` trunk to the spine is routed on the upper layers, and the skew
 that extraction gives lies near the M6 and M7 estimates, not the M5 one. A
 chain sized on the M5 estimate left the ``axi_clk`` registers about 22 ps
-late at FF (``top-axi-balance``). In ``release-1.0`` the chain has 21
+late at FF (``top-axi-balance``). In ``release-1.0.1`` the chain has 21
 cells.
 
 The table gives the mean arrival of the ``axi_clk`` registers less that of
 their partners. Both routed rows rest on the flow's own extraction, and the
-``release-1.0`` row is read from the ``domains:`` lines of the top's final
+``release-1.0.1`` row is read from the ``domains:`` lines of the top's final
 stage.
 
 ==========================================  ===============  ===============
@@ -238,7 +238,7 @@ on M5 estimates, clock-tree stage (first
 try, ``top-axi-balance``)
 21 BUFx16f, balanced to the partners at FF  -4.0 ps          -4.5 ps
 on M7 estimates, routed
-(``release-1.0``)
+(``release-1.0.1``)
 ==========================================  ===============  ===============
 
 Floorplan
@@ -301,7 +301,7 @@ spine               11.88         44 rows between the tile rows, arbiter and cou
 port-buffer strips  2.97          11 rows north and south of the tile rows, stopped at each notch
 end columns         10            ring turnarounds and their repeaters
 channels            4             between tiles in a row (limit 10); 3.984 as placed
-                                  (``own-floorplan-top``, ``release-1.0``)
+                                  (``own-floorplan-top``, ``release-1.0.1``)
 ==================  ============  ===================================================================
 
 The R180 tiles have their notch at the south-west corner and their ring ports
@@ -336,7 +336,8 @@ which is 2.4% at 1.0 times. The drops of the two levels add, so the limit is
 shared out as 0.8% inside a tile and 1.6% from the bumps to the tile pins. The
 sign-off configurations judge each level at 1.0 times with these shares, at
 the power of the workload's full-rate window; the project's own IR script
-checks the sum at 1.25 times that power. In ``window-1.0`` the shares are
+checks the sum at 1.25 times that power. In ``window-1.0`` and
+``release-1.0.1`` the shares are
 0.410% (tile) and 0.731% (bumps to tile pins) on VDD, and the sum at 1.25
 times is 1.05% at the worst tile instance (``doc/power_grid.rst``).
 
@@ -400,7 +401,7 @@ level                    planned   synthesis   placement   routed
 the tiles
 =======================  ========  ==========  ==========  ========
 
-The synthesis and routed counts are those of ``release-1.0``
+The synthesis and routed counts are those of ``release-1.0.1``
 (``runs/signoff.csv`` and the final stages, taps and fill aside). The placed
 counts, taps aside, come from ``tile-place-outline`` and ``ci-3095392``,
 before the clock trees.
@@ -421,7 +422,7 @@ work of three BUFx2. They serve mainly the inputs, because every input
 has 0 ps of hold budget outside the tile. Few scan hops need one, since the
 chains follow the clock tree (``tile-hold-restitch``). Routed, the cells
 cover 3,645 um2, or 59.0% of the L with the taps, against 51.6% after
-placement (``release-1.0``). The 52% target is judged after placement on
+placement (``release-1.0.1``). The 52% target is judged after placement on
 the cells alone, which fill 51.2% of the L (``own-floorplan-top``).
 
 Top cells
@@ -442,8 +443,8 @@ added to reach the planned count.
 The cells that follow the width of the bus come at the top only in the
 physical flow: a buffer on each switching port (4,696 of them on the core
 ports, in the strips), hold buffers (1,181 in the routed top of
-``release-1.0``, 941 of them from global route) and the clock trees with
+``release-1.0.1``, 941 of them from global route) and the clock trees with
 the delay buffers that match the spine's registers to the tiles. Routed, the
-top has 8,554 cells of 865 um2 (``release-1.0``). The spine's rows are
+top has 8,554 cells of 865 um2 (``release-1.0.1``). The spine's rows are
 6.0% full after placement (697 um2 in 11,577 um2 of rows, ``ci-3095392``), so
 the spine's size is not set by its cells.

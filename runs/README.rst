@@ -427,3 +427,25 @@ something has its own record in this folder.
      - 0
      - \-
      - ``window-1.0``
+   * - release-1.0.1
+     - b8e13b1
+     - both
+     - make release from an empty build at the default THREADS=5: make signoff with the release bars (tile PASS, top PASS, own checks 8 of 8), make handoff (21 views read back); 2 h 25 min; layout byte for byte release-1.0's
+     - tile +11.2, top +104.3
+     - 0
+     - tile +11.6, top +11.1 (flat +4.6)
+     - 0
+     - 0
+     - tile 3,645 (23,032 cells), top 865 (8,554 cells)
+     - ``release-1.0.1``
+   * - ci-b8e13b1
+     - b8e13b1
+     - both
+     - CI: 8 of 8 steps passed, 12 min 4 s, beside the release run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.0.1``

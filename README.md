@@ -19,63 +19,81 @@ up to M9 and a bump array on a 40 um pitch.
 The routed top of `release-1.0`: eight tiles in two rows around the spine,
 with the notches, kept clear for the cores' banks, at the die's edges.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit `b8e13b1` (tag `v1.0.1`). Both levels are signed off
+with the release bars, `SIGNOFF PASS` at `abus_tile` (28 checks) and
+`abus_top` (30 checks), with power, and the IR drop at that power, counted
+over the workload's full-rate window; the project's eight own checks pass,
+and `signoff/pending` is empty. The layout is release 1.0's: the routed DEFs
+and netlists of both levels are byte for byte the same.
+
+The release run, `release-1.0.1` (`runs/release-1.0.1.rst`), is
+`make release` with no variable set (so at the default `THREADS=5`) on a
+clean clone of `b8e13b1` with an empty `build/` folder: `make signoff` with
+the release bars at both levels and the own checks (2 h 21 min), then
+`make handoff` (21 views written and read back; 4 min); 2 h 25 min in all,
+from 22:06 to 00:32 UTC. Every figure below is from `release-1.0.1` unless
+its row names another run.
+
+Release 1.0's power and IR figures were averages over the whole workload run
+(27.2 us), less than half of which is the full-rate broadcast that the
+requirements call the peak workload: 7.53 mW a tile and 63.8 mW for the bus,
+with drops of 0.345% / 0.357% in the tile and 0.675% / 0.599% from the
+bumps. `window-1.0` (`runs/window-1.0.rst`) measured them again over the
+window from `workload_start_ns` to `workload_end_ns` (6,205 to 18,609 ns) on
+release 1.0's layout, and `release-1.0.1` reproduced its figures; they
+replace release 1.0's. Release 1.0's bump-to-cell figures and drop maps were
+at `own-ir`'s own toggle-rate estimate of the power; they are now at
+sign-off's instance powers over the window.
+
 ## Release 1.0
 
-Release 1.0 is commit `a5d02eb` (tag `v1.0`). Both levels are signed off:
-`SIGNOFF PASS` at `abus_tile` and `abus_top`, with the release bars, and the
-project's eight own checks pass. `signoff/pending` is empty.
-
-The release run, `release-1.0` (`runs/release-1.0.rst`), is
-`THREADS=5 make release` on a clean clone of `a5d02eb` with an empty `build/`
-folder: `make signoff` (both levels from the RTL to GDS, ECO stages
-included, `signoff` at each level, the own checks; 3 h 57 min), then
-`make handoff` (21 views of both levels written and read back; 6 min), then
-`signoff run --release` at both levels (36 min, side by side); 4 h 38 min in all. At `a5d02eb` the
-script passed `--record` to the release runs, which `signoff` refuses; those
-two runs were started by hand with the script's command less `--record`,
-which is what the script now runs (`c748b3a`). The run reproduced
-`make-signoff-3` exactly: the same routed DEFs and netlists at both levels,
-and the same sign-off figures. Every figure below is from `release-1.0`
-unless its row names another run.
+Release 1.0 was commit `a5d02eb` (tag `v1.0`), run as `release-1.0`
+(`runs/release-1.0.rst`): `THREADS=5 make release` on a clean clone, 4 h 38
+min. Its layout and timing figures stand; its power and IR figures are
+replaced as above.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS with the release bars | tile PASS (28 checks), top PASS (30 checks) | `release-1.0` |
-| own checks | all pass | 8 of 8 | `release-1.0` |
-| setup at SS, `func` (1.0 ns) | WNS 0 | tile +11.2 ps, top +104.3 ps; TNS 0 | `release-1.0` |
-| setup at SS, `shift` (10 ns) | WNS 0 | tile +7,660 ps, top +505 ps | `release-1.0` |
-| hold at FF, both modes | 0 | tile +11.6 ps, top +11.1 ps | `release-1.0` |
-| hold at FF, flat timing of the whole bus | 0 | +4.6 ps (`func`), +12.8 ps (`shift`) | `release-1.0` (`own-timing-flat`) |
-| `axi_clk` registers against their `core_clk` partners | levelled | -4.0 ps at SS, -4.5 ps at FF | `release-1.0`, top's final stage |
-| throughput | at least 980 beats per 1,000 cycles | 990 | bench `test=workload`, `release-1.0` |
-| uncontended grant | at most 5 cycles | 4 (own-tile write 9 cycles after the take) | bench `test=latency`, in `release-1.0`'s sign-off runs |
-| tile crossing | exactly 1 cycle | 1, every captured beat | bench, in `release-1.0`'s sign-off runs |
-| DRC violations | 0 | tile 0 (36 of 72 windows), top 0 (140 of 700) | `release-1.0` |
-| router violations | 0 | tile 0, top 0 | `release-1.0` |
-| die area | tile at most 6,803 um2, top at most 67,200 um2 | 6,802.4 um2, 67,174 um2 | signoff `goals`, `release-1.0` |
-| tile cells | 19,000 planned | 19,627 after synthesis, 23,032 routed | `release-1.0` |
-| top cells | 10,000 planned | 2,037 after synthesis, 8,554 routed (port, hold and clock buffers); see `doc/specification.rst` | `release-1.0` |
-| tile utilization | 52% | 51.2% of the L after placement (taps aside) | `release-1.0` (`own-floorplan-top`) |
-| channels between tiles | at most 10 um | 3.984 um | `release-1.0` (`own-floorplan-top`) |
-| SLVT share | at most 32% of cells | tile 16.2% of 23,032, top 7.7% of 8,554 | `release-1.0` |
-| power at SS, `test=workload`, full-rate window | | tile 10.44 mW; top 87.6 mW, 83.5 mW of it in the tiles | `window-1.0` |
-| static IR drop in the tile, 1x | 0.8% per rail | VDD 0.410%, VSS 0.370% | `window-1.0` |
-| static IR drop, bumps to tile pins, 1x | 1.6% per rail | VDD 0.731%, VSS 0.660% | `window-1.0` |
-| IR drop, bump to tile cell, 1.25x | 3% per rail | VDD 1.05%, VSS 1.04% (worst instance), at 1.25 times the windowed power | `window-1.0` (`own-ir`) |
-| grid after routing | not thinned | every grid shape unchanged at both levels | `release-1.0` (`own-grid`) |
-| hand-off views | built and read back | 21 views, both levels | `release-1.0` (`make handoff`) |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff `mutants`, `release-1.0` |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage`, `release-1.0` |
-| CI time | about 20 minutes | 19 min 27 s beside the release run; 14 min 27 s alone at `08b2efa` | `ci-a5d02eb` |
+| sign-off, both levels | SIGNOFF PASS with the release bars | tile PASS (28 checks), top PASS (30 checks), power over the full-rate window | `release-1.0.1` |
+| own checks | all pass | 8 of 8 | `release-1.0.1` |
+| setup at SS, `func` (1.0 ns) | WNS 0 | tile +11.2 ps, top +104.3 ps; TNS 0 | `release-1.0.1` |
+| setup at SS, `shift` (10 ns) | WNS 0 | tile +7,660 ps, top +505 ps | `release-1.0.1` |
+| hold at FF, both modes | 0 | tile +11.6 ps, top +11.1 ps | `release-1.0.1` |
+| hold at FF, flat timing of the whole bus | 0 | +4.6 ps (`func`), +12.8 ps (`shift`) | `release-1.0.1` (`own-timing-flat`) |
+| `axi_clk` registers against their `core_clk` partners | levelled | -4.0 ps at SS, -4.5 ps at FF | `release-1.0.1`, top's final stage |
+| throughput | at least 980 beats per 1,000 cycles | 990 | bench `test=workload`, `release-1.0.1` |
+| uncontended grant | at most 5 cycles | 4 (own-tile write 9 cycles after the take) | bench `test=latency`, in `release-1.0.1`'s sign-off runs |
+| tile crossing | exactly 1 cycle | 1, every captured beat | bench, in `release-1.0.1`'s sign-off runs |
+| DRC violations | 0 | tile 0 (36 of 72 windows), top 0 (140 of 700) | `release-1.0.1` |
+| router violations | 0 | tile 0, top 0 | `release-1.0.1` |
+| die area | tile at most 6,803 um2, top at most 67,200 um2 | 6,802.4 um2, 67,174 um2 | signoff `goals`, `release-1.0.1` |
+| tile cells | 19,000 planned | 19,627 after synthesis, 23,032 routed | `release-1.0.1` |
+| top cells | 10,000 planned | 2,037 after synthesis, 8,554 routed (port, hold and clock buffers); see `doc/specification.rst` | `release-1.0.1` |
+| tile utilization | 52% | 51.2% of the L after placement (taps aside) | `release-1.0.1` (`own-floorplan-top`) |
+| channels between tiles | at most 10 um | 3.984 um | `release-1.0.1` (`own-floorplan-top`) |
+| SLVT share | at most 32% of cells | tile 16.2% of 23,032, top 7.7% of 8,554 | `release-1.0.1` |
+| power at SS, `test=workload`, full-rate window | | tile 10.44 mW; top 87.6 mW, 83.5 mW of it in the tiles | `release-1.0.1` |
+| static IR drop in the tile, 1x | 0.8% per rail | VDD 0.410%, VSS 0.370% | `release-1.0.1` |
+| static IR drop, bumps to tile pins, 1x | 1.6% per rail | VDD 0.731%, VSS 0.660% | `release-1.0.1` |
+| IR drop, bump to tile cell, 1.25x | 3% per rail | VDD 1.05%, VSS 1.04% (worst instance), at 1.25 times the windowed power | `release-1.0.1` (`own-ir`) |
+| grid after routing | not thinned | every grid shape unchanged at both levels | `release-1.0.1` (`own-grid`) |
+| hand-off views | built and read back | 21 views, both levels | `release-1.0.1` (`make handoff`) |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff `mutants`, `release-1.0.1` |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage`, `release-1.0.1` |
+| CI time | about 20 minutes | 12 min 4 s at `b8e13b1`, beside the release run | `release-1.0.1` |
 
 The worst setup and hold paths of each level and mode are in `runs/paths/`.
-The drop maps of each rail are in `doc/images/` (`ir_top_VDD.png` and the
-others), and the bump map, strap stack and drop budget in
+The drop maps of each rail, at the windowed workload power, are in
+`doc/images/` (`ir_top_VDD.png` and the others), and the bump map, strap
+stack, drop budget and bump-to-cell drop of every tile instance in
 `doc/power_grid.rst`. `runs/signoff.csv` holds the figures that
-`make-signoff-3` recorded; the release runs compared theirs with it and
-found them equal.
+`make-signoff-3` recorded, with `power_mw` as `window-1.0` recorded it; the
+release runs of `release-1.0.1` compared theirs with it and found them
+within every bar.
 
 ## Closed and open
 
@@ -89,9 +107,11 @@ databases (`runs/top-eco.rst`).
 
 Open, none of them a sign-off miss:
 
-- The tile's route stage takes 115 to 123 minutes at 5 threads (123 in
-  `release-1.0`). Router passes 0 to 3 take 101 of the 106 minutes that the passes report, spread evenly over
-  the die; the restitched chains added 13 of them
+- The tile's route stage takes 73 to 123 minutes at 5 threads for the same
+  result: 73 in `release-1.0.1`, 123 in `release-1.0`, with the router's CPU
+  time in the same ratio, so the machine's speed sets much of it
+  (`runs/release-1.0.1.rst`). Router passes 0 to 3 take most of it, spread
+  evenly over the die; the restitched chains added 13 minutes
   (`runs/tile-route-time.rst`).
 - An ECO that reroutes any net costs nearly a full route (95 minutes for 187
   hold buffers in the tile). The router's checker reads 320 (tile) and 68
