@@ -277,3 +277,10 @@ The check now loads no Liberty, and compares the solver's printed total for
 each rail with the power it set; they differ by more than 0.5% only if a
 load was lost or added. On the bad input of 80 mW in one tile cell
 (``OWN_TILE_POWER=own_ir_power.tsv``) it fails on all 18 sums, as before.
+
+A weakness of the check as it stands: a cell of the layout that the power
+table leaves out draws nothing. The check counts such cells and prints the
+count (``0 cells unlisted`` at both levels in window-1.0 and release-1.0.1),
+but it does not fail on them, so a table that lost rows would understate the
+drop. The bad input above is such a table (48,108 tile cells unlisted) and
+fails only through its one heavy cell.

@@ -134,6 +134,9 @@ Open, none of them a sign-off miss:
   small step-timing function.
 - The workload's activity comes from a simulation without cell delays, so
   glitch power is not in the power or drop figures.
+- `own-ir` counts the layout's cells that sign-off's power table leaves out
+  (none in `release-1.0.1`) but does not fail on them; they would draw
+  nothing (`runs/own-checks.rst`).
 
 ## Commands
 
