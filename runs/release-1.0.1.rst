@@ -121,3 +121,7 @@ in 12 min 4 s (22:07:37 to 22:19:41 UTC), beside the release run's tile
 flow: top-function 613 s, tile-function 111 s, tile-place 104 s, tile-early
 37 s, tile-floorplan-check 10 s, tile-views 25 s, top-synth 13 s, top-early
 32 s.
+
+At 2d1ebb9 (b8e13b1 with the release's documents and run records), a clean
+clone passed 8 of 8 in 12 min 8 s (00:40:15 to 00:52:23 UTC), with nothing
+else running.
