@@ -57,5 +57,6 @@ step handoff make --no-print-directory handoff THREADS="$threads" \
   > "$out/handoff.log" 2>&1 || { tail -30 "$out/handoff.log"; exit 1; }
 echo "total $((SECONDS - start))" >> "$log"
 # a release leaves its checkout as it found it
-git status --porcelain
-[ -z "$(git status --porcelain)" ]
+status=$(git status --porcelain)
+[ -z "$status" ] || echo "$status"
+[ -z "$status" ]

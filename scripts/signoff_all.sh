@@ -10,16 +10,16 @@ jobs=${SIGNOFF_JOBS:-6}
 # SIGNOFF_RECORD=1 writes each level's figures into runs/signoff.csv.
 # SIGNOFF_RELEASE=1 runs both levels with the release bars (make release),
 # which compare the figures with that file and cannot write it.
-record=()
+run_mode=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ] && [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
   echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE exclude each other; record in a run of its own"
   exit 2
 fi
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  record=(--record)
+  run_mode=(--record)
 fi
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  record=(--release)
+  run_mode=(--release)
 fi
 out=build/signoff
 steps=$out/steps.txt
@@ -51,7 +51,7 @@ skipped() {
 # OPEN (every failure pending) is not.
 signoff_level() {
   local config=$1
-  signoff run "$config" -j "$jobs" "${record[@]}"
+  signoff run "$config" -j "$jobs" "${run_mode[@]}"
   local rc=$?
   [ $rc -eq 0 ]
 }

@@ -110,7 +110,7 @@ puts [format "ir: %s power %.3f mW from %s: %d cells at %.3f mW, %d tiles at %.3
   $level [expr {$total * 1e3}] $::env(IR_POWER) $matched [expr {$cells_power * 1e3}] $tiles \
   [expr {$tile_power * 1e3}] $unlisted]
 set stream [open $work/${level}_power.txt w]
-puts $stream "$total 1.0"
+puts $stream $total
 close $stream
 
 # tile outlines

@@ -17,13 +17,6 @@ proc read_rows {path} {
   return [lmap row $rows { split $row , }]
 }
 
-proc power_factor {path} {
-  set stream [open $path]
-  lassign [read $stream] total factor
-  close $stream
-  return $factor
-}
-
 # drop of one voltage file row in mV
 proc row_drop {net row} {
   set volts [lindex $row end]
@@ -31,10 +24,8 @@ proc row_drop {net row} {
 }
 
 # The solve is linear in the load currents, so the drop at a multiple of the
-# power is that multiple of the drop at the workload.
-set tile_factor [expr {$scale * [power_factor $work/tile_power.txt]}]
-set top_factor [expr {$scale * [power_factor $work/top_power.txt]}]
-
+# power is that multiple of the drop at the workload: each drop below is
+# multiplied by the scale.
 set tiles {}
 set stream [open $work/top_tiles.txt]
 foreach line [split [string trim [read $stream]] \n] {
@@ -51,7 +42,7 @@ foreach net {VDD VSS} {
   foreach row [read_rows $work/tile_$net.csv] {
     set tile_drop [expr {max($tile_drop, [row_drop $net $row])}]
   }
-  set tile_drop [expr {$tile_drop * $tile_factor}]
+  set tile_drop [expr {$tile_drop * $scale}]
 
   set cells_drop 0.0
   foreach row [read_rows $work/top_$net.csv] {
@@ -59,7 +50,7 @@ foreach net {VDD VSS} {
       set cells_drop [expr {max($cells_drop, [row_drop $net $row])}]
     }
   }
-  set cells_drop [expr {$cells_drop * $top_factor}]
+  set cells_drop [expr {$cells_drop * $scale}]
   set verdict [expr {$cells_drop <= $limit_mv ? "pass" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failures
@@ -81,7 +72,7 @@ foreach net {VDD VSS} {
     if {$pins_drop eq ""} {
       error "the $net drop map has no bin inside $tile"
     }
-    set pins_drop [expr {$pins_drop * $top_factor}]
+    set pins_drop [expr {$pins_drop * $scale}]
     set sum [expr {$pins_drop + $tile_drop}]
     set verdict [expr {$sum <= $limit_mv ? "pass" : "FAIL"}]
     if {$verdict eq "FAIL"} {
