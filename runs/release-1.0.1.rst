@@ -125,3 +125,15 @@ flow: top-function 613 s, tile-function 111 s, tile-place 104 s, tile-early
 At 2d1ebb9 (b8e13b1 with the release's documents and run records), a clean
 clone passed 8 of 8 in 12 min 8 s (00:40:15 to 00:52:23 UTC), with nothing
 else running.
+
+After the release
+-----------------
+
+b4c46d2 removed from ``own-ir``'s judge a power factor that had been a
+constant 1.0 since 8dc2b8e, renamed a variable of ``scripts/signoff_all.sh``
+and made ``scripts/release.sh`` read the checkout's status once. ``own-ir``
+of b4c46d2 was run again on release-1.0.1's build folder: the same ``ir:``
+lines and byte for byte the same four maps, ``own-ir: PASS``; on the 80 mW
+bad input it fails on all 18 sums. ``SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1``
+stops ``scripts/signoff_all.sh`` with exit 2 before any step. ``make
+release`` itself was not run again at b4c46d2.
