@@ -137,3 +137,7 @@ lines and byte for byte the same four maps, ``own-ir: PASS``; on the 80 mW
 bad input it fails on all 18 sums. ``SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1``
 stops ``scripts/signoff_all.sh`` with exit 2 before any step. ``make
 release`` itself was not run again at b4c46d2.
+
+A clean clone of fc7326f, which holds b4c46d2, passed ``bash .ci/run`` 8 of 8
+in 11 min 33 s (00:55:25 to 01:06:58 UTC) with an empty HOME, with nothing
+else running.
