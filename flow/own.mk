@@ -82,3 +82,16 @@ own-clock:
 	  FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
 	  FLAT_TOP_SPEF_DIR=$(OWN_TOP_SPEF_DIR) FLAT_TILE_SPEF_DIR=$(OWN_TILE_SPEF_DIR) FLAT_SDC=$(OWN_SDC) \
 	  FLAT_THREADS=$(OWN_THREADS) scripts/own/clock.sh $(OWN_BUILD)/clock
+
+# Measurements, outside the own checks
+.PHONY: clock-power power-estimate
+
+# sign-off's clock power of each level, by part of the clock network
+clock-power:
+	scripts/own/clock_power.sh $(OWN_TILE_SIGNOFF) tile $(OWN_BUILD)/clock_power_tile
+	scripts/own/clock_power.sh $(OWN_TOP_SIGNOFF) top $(OWN_BUILD)/clock_power_top
+
+# power of the clock-tree databases at SS, before routing
+power-estimate: build/tile/6_cts.odb build/top/6_cts.odb
+	scripts/own/power_estimate.sh tile build/tile/6_cts.odb $(OWN_BUILD)/estimate_tile
+	scripts/own/power_estimate.sh top build/top/6_cts.odb $(OWN_BUILD)/estimate_top
