@@ -8,6 +8,7 @@ module abus_ack_counter
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic [TILES-1:0]                granted,
   input  logic [TILES-1:0]                ack_valid,
   input  logic [TILES-1:0][SRC_BITS-1:0]  ack_src,
@@ -17,9 +18,13 @@ module abus_ack_counter
   output logic                            tag_error
 );
 
-  // tag errors
   logic [TILES-1:0] tag_error_seen;
+  logic [TILES-1:0] release_pending;
+  logic [TILES-1:0] open;
+  logic [TILES-1:0] matched;
+  logic             counter_clk;
 
+  // tag errors
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_error_seen <= '0;
@@ -30,10 +35,17 @@ module abus_ack_counter
 
   assign tag_error = |tag_error_seen;
 
-  // one counter per producer
-  logic [TILES-1:0] release_pending;
-  logic [TILES-1:0] open;
+  // clock gate
+  // With no acknowledgment, grant or release on its way, every counter register holds its value, so the gate shuts.
+  abus_clock_gate u_counter_gate (
+    .clk       (clk),
+    .enable    ((|ack_valid) || (|matched) || (|release_pending) || (|ack_release) || (|granted)),
+    .in_reset  (!rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (counter_clk)
+  );
 
+  // one counter per producer
   for (genvar producer = 0; producer < TILES; producer++) begin : g_producer
     logic [TILES-1:0] match;
     logic [3:0]       arrivals;
@@ -43,7 +55,7 @@ module abus_ack_counter
 
     // The source is decoded before the input register, which keeps the
     // compare out of the counter's cycle.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         match <= '0;
       end else begin
@@ -60,10 +72,11 @@ module abus_ack_counter
       end
     end
 
+    assign matched[producer] = |match;
     assign total = {1'b0, count} + arrivals;
     assign complete = total[3];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         count <= '0;
         release_pending[producer] <= 1'b0;
@@ -79,7 +92,7 @@ module abus_ack_counter
   assign slice_open = |open;
 
   // release retiming
-  always_ff @(posedge clk) begin
+  always_ff @(posedge counter_clk) begin
     if (!rst_n) begin
       ack_release <= '0;
     end else begin

@@ -92,6 +92,7 @@ module abus_spine
   abus_ack_counter u_ack_counter (
     .clk           (clk),
     .rst_n         (spine_rst_n),
+    .scan_en       (scan_en),
     .granted       (choice),
     .ack_valid     (ack_valid),
     .ack_src       (ack_src),

@@ -5,6 +5,8 @@
 // register, while the configuration bus writes and reads entries of the
 // addressed tile one edge after registering each operation. A swap flips the
 // active bank and clears every mask bit of the bank that becomes the shadow.
+// Each entry has its own clock gate, and each bank a gate above them that
+// opens only for a write to that bank, a swap that clears it, or a reset.
 module abus_tile_tables
   import abus_pkg::*;
 (
@@ -31,6 +33,7 @@ module abus_tile_tables
   localparam int GROUP_INDEX_BITS = $clog2(GROUPS);
 
   logic                          addressed;
+  logic                          config_clk;
   logic                          write_q;
   logic                          read_q;
   logic                          read_active_q;
@@ -64,7 +67,16 @@ module abus_tile_tables
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The operation and read registers hold between operations, so their gate opens only around one.
+  abus_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (cfg_valid | read_q | rvalid_q | reset_ahead),
+    .in_reset  (in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     read_active_q <= cfg_op == CFG_READ_ACTIVE;
     group_q       <= cfg_group;
     wdata_q       <= cfg_wdata;
@@ -86,8 +98,20 @@ module abus_tile_tables
 
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
     logic clear_masks;
+    logic bank_write;
+    logic bank_clk;
 
     assign clear_masks = swap_q & (active_bank_q == 1'(bank));
+    assign bank_write  = write_q & (active_bank_q != 1'(bank));
+
+    // The bank gate feeds every entry gate of the bank, so the entry gates see no edge while the tables stand still.
+    abus_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable    (bank_write | clear_masks),
+      .in_reset  (in_reset),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
 
     for (genvar entry = 0; entry < GROUPS; entry++) begin : gen_entry
       logic                write_select;
@@ -100,7 +124,7 @@ module abus_tile_tables
 
       // Bases have no reset and keep their value through one, so their gate stays shut in reset.
       abus_clock_gate u_base_gate (
-        .clk       (clk),
+        .clk       (bank_clk),
         .enable    (write_select),
         .in_reset  (1'b0),
         .scan_en   (scan_en),
@@ -109,7 +133,7 @@ module abus_tile_tables
 
       // The mask gate also opens for a swap that clears this bank and for the reset, and mask_write_bit is low in both cases.
       abus_clock_gate u_mask_gate (
-        .clk       (clk),
+        .clk       (bank_clk),
         .enable    (write_select | clear_masks),
         .in_reset  (in_reset),
         .scan_en   (scan_en),
@@ -140,7 +164,7 @@ module abus_tile_tables
   assign read_index    = group_q[GROUP_INDEX_BITS-1:0];
   assign read_in_range = {1'b0, group_q} < (TAG_BITS + 1)'(GROUPS);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (in_reset | reset_ahead) begin
       rvalid_q <= 1'b0;
       rdata_q  <= '0;
