@@ -24,7 +24,7 @@ mkdir -p "$out"
 # and then stops at extraction, since nothing is routed yet. Only its
 # activity file is used here.
 config=$out/abus_${level}_estimate.toml
-sed -e "s#^odb = .*#odb = \"$database\"#" -e '/^name = /d' signoff/abus_$level.toml > "$config"
+sed -e "s#^odb = .*#odb = \"$database\"#" signoff/abus_$level.toml > "$config"
 signoff run "$config" --only power -j "${ESTIMATE_CORES:-3}" --out "$out/signoff" > "$out/signoff.log" 2>&1
 activity=$out/signoff/activity/activity.tcl
 if [[ ! -s $activity ]]; then
