@@ -23,13 +23,42 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 detailed_placement
 
+# Table entry gates
+# Left to itself, the tree builder puts two levels of buffers under every
+# entry gate, idle but leaking, and delays the free branches to match them.
+# Each gate keeps one register while the tree is built, so the builder
+# balances the gate as a leaf, and drives all its registers afterwards.
+set block [ord::get_db_block]
+set held_registers {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_tables.*gen_entry* [$inst getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm [lrange $sinks 1 end] {
+    lappend held_registers $iterm $gated_net
+    $iterm disconnect
+  }
+}
+puts "Table entry gates: [expr {[llength $held_registers] / 2}] registers held off during the tree build"
+
 # Clock tree
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
 # to M6, so it is estimated on M5 (19 ohm/um) to keep the buffers from
-# crowding the leaves.
+# crowding the leaves. Dummy loads only even out leaf delays, and draw power
+# in every cycle.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+foreach {iterm net} $held_registers {
+  $iterm connect $net
+}
 estimate_parasitics -placement
 detailed_placement
 

@@ -57,10 +57,12 @@ set scan_enable_fanout 24
 
 # Clock tree
 # The tree and the clock gates are SLVT, which keeps the insertion delay, and
-# with it the derates' share of every path, about 40 ps shorter at SS.
+# with it the derates' share of every path, about 40 ps shorter at SS. The
+# tree builder also takes the root buffer for its delay chains, so a BUFx12f
+# there keeps BUFx16f out of the tile.
 set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 
 # Repair after the tree, in ps
 # Hold inside the tile reads 4 to 6 ps worse in flat timing of the top than

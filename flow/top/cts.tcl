@@ -27,9 +27,9 @@ detailed_placement
 # SS; 8 within 30 um keep them near 60 ps.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 8 \
+  -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 30 -macro_clustering_size 2 -macro_clustering_max_diameter 15 \
-  -repair_clock_nets
+  -repair_clock_nets -dont_use_dummy_load
 
 # Tile clock pins
 # The tree builder serves two tiles from one leaf buffer, 120 um apart, which
@@ -48,6 +48,54 @@ foreach tile [get_cells -filter "ref_name == abus_tile"] {
     -buffer_name ${name}_clock_buffer -net_name ${name}_clock
 }
 
+# Spread leaves
+# With the acknowledgment counters behind their gate, the tree builder left
+# a few arbiter registers on one leaf that spans 90 um, with 80 ps of slew
+# at their clock pins at SS. On a leaf whose registers see more than 65 ps,
+# those more than 25 um from the driver get a BUFx8 of their own.
+estimate_parasitics -placement
+set spread_nets {}
+foreach pin [all_registers -clock_pins] {
+  if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+    continue
+  }
+  if { [get_property $pin slew_max] > 65.0 } {
+    dict set spread_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set split_count 0
+foreach net_name [dict keys $spread_nets] {
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+    }
+  }
+  set far_pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { hypot($x - $driver_x, $y - $driver_y) / $dbu > 25.0 } {
+      lappend far_pins [get_pins [$iterm getName]]
+      set sum_x [expr { $sum_x + $x / $dbu }]
+      set sum_y [expr { $sum_y + $y / $dbu }]
+    }
+  }
+  if { [llength $far_pins] == 0 } {
+    continue
+  }
+  set count [llength $far_pins]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $far_pins \
+    -location [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]] \
+    -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count
+  puts "Spread leaf $net_name: $count registers moved to clkbuf_split_$split_count"
+  incr split_count
+}
+
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc constraints/abus_top.sdc
@@ -63,9 +111,9 @@ estimate_parasitics -placement
 # AXI clock
 # axi_clk reaches its registers about 250 ps before the core_clk registers
 # that it exchanges data with, which wait for the tiles' insertion delay. A
-# chain of BUFx16f ahead of its tree, the cell of the core tree's own delay
+# chain of BUFx12f ahead of its tree, the cell of the core tree's own delay
 # chains, brings the two groups level at FF, where hold is judged, and keeps
-# them close at SS. Each step adds about 11 ps at FF.
+# them close at SS.
 set axi_port [$block findBTerm axi_clk]
 set axi_pin_box [[lindex [$axi_port getBPins] 0] getBBox]
 report_domain_balance
@@ -75,7 +123,7 @@ for { set axi_buffers 0 } { $axi_buffers < 60 } { incr axi_buffers } {
   if { $skew + $step / 2.0 >= 0.0 } {
     break
   }
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [[$axi_port getNet] getName] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [[$axi_port getNet] getName] \
     -location [list 6.0 [expr { [$axi_pin_box yMin] / double($dbu) }]] \
     -buffer_name axi_clk_delay_$axi_buffers -net_name axi_clk_chain_$axi_buffers
   estimate_parasitics -placement
