@@ -59,6 +59,20 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 foreach {iterm net} $held_registers {
   $iterm connect $net
 }
+
+# An ICGx2 driving its 12 base registers left up to 92 ps of slew at their
+# clock pins at TT, over the 60 ps limit. On placement estimates at SS, an
+# ICGx5 gives 65 ps and an ICGx6p67DC 57 ps, about 53 and 46 ps at TT; the
+# base gates take the larger, for its margin.
+set base_gate_master [[ord::get_db] findMaster $base_gate_cell]
+set base_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_tables.*u_base_gate* [$inst getName]]} {
+    $inst swapMaster $base_gate_master
+    incr base_gates
+  }
+}
+puts "Table entry gates: $base_gates base gates are $base_gate_cell"
 estimate_parasitics -placement
 detailed_placement
 

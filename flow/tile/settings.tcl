@@ -61,6 +61,7 @@ set scan_enable_fanout 24
 # tree builder also takes the root buffer for its delay chains, so a BUFx12f
 # there keeps BUFx16f out of the tile.
 set clock_gate_cell ICGx2_ASAP7_75t_SL
+set base_gate_cell ICGx6p67DC_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 
