@@ -6,6 +6,12 @@ synth = "build/tile/1_synth.v"
 odb = "build/tile/6_final.odb"
 gds = "build/tile/6_final.gds"
 
+# configuration path of u_tile0, through abus_top
+[[extra_bench]]
+top = "abus_config_tb"
+files = ["tests/abus_config_tb.sv"]
+plusargs = ["+tile=0 +seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/abus_tile_func.sdc"]

@@ -97,3 +97,10 @@ names = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[1
   "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
   "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "the writable fields are SHADOW's [16] and [11:0] and ERROR's [1:0]; no register stores the other bits"
+
+# configuration path, one run per tile
+[[extra_bench]]
+top = "abus_config_tb"
+files = ["tests/abus_config_tb.sv"]
+plusargs = ["+tile=0 +seed=1", "+tile=1 +seed=2", "+tile=2 +seed=3", "+tile=3 +seed=4",
+  "+tile=4 +seed=5", "+tile=5 +seed=6", "+tile=6 +seed=7", "+tile=7 +seed=8"]
