@@ -15,11 +15,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # Repair margins
-# Hold is repaired 5 ps beyond the uncertainty, since the new nets are only
-# estimated until the output is extracted. Slews and loads are read from the
-# extraction here, so they need none of the route stage's margins.
+# Hold is repaired 16 ps beyond the uncertainty. The tiles' timing views read
+# the hold of their core inputs about 13 ps better than flat timing of the
+# whole bus does: with u_tile1's registers clocked 14 ps after the spine's at
+# FF, the views gave +9.3 ps where flat timing gave -3.6 ps (record run of
+# 6b3198a). Slews and loads are read from the extraction here, so they need
+# none of the route stage's margins.
 set setup_margin 5
-set hold_margin 5
+set hold_margin 16
 set slew_margin 0
 set cap_margin 0
 
