@@ -11,7 +11,7 @@ port, the sequencer and the test pins enter at the west end of the spine.
 Ports and cycle timing are specified in the interface document, and the
 inside of the design in the specification. The bump-to-grid plan is in the
 power grid document. Figures that come from a run name it. They are from
-the run of release 1.0.1, ``release-1.0.1`` (``runs/release-1.0.1.rst``), unless
+the run of release 1.1, ``release-1.1`` (``runs/release-1.1.rst``), unless
 they name another.
 
 Placement
@@ -108,16 +108,16 @@ them, and time every path between the two domains as a path of related
 clocks. No clock groups or false paths separate them. Any skew between ``clk``
 and ``axi_clk`` at the ports therefore comes out of the clock uncertainty
 (setup 30 ps on ``core_clk`` and 60 ps on ``axi_clk``, hold 10 ps on both) and
-out of the crossing paths' own slack. In ``release-1.0.1`` the worst
-crossing from ``core_clk`` to ``axi_clk`` keeps 18.7 ps of hold slack at FF
-and the worst from ``axi_clk`` to ``core_clk`` 40.3 ps. The top's final stage
+out of the crossing paths' own slack. In ``release-1.1`` the worst
+crossing from ``core_clk`` to ``axi_clk`` keeps 26.2 ps of hold slack at FF
+and the worst from ``axi_clk`` to ``core_clk`` 39.7 ps. The top's final stage
 gives these on the flow's extraction, and flat timing of both levels on
 sign-off's parasitics gives the same. A late ``axi_clk`` at the port comes
 straight off the first figure.
 
 The block carries its own trees from the ports to every register. The spine's
 tree drives each tile's ``clk`` pin through its own buffer and is delayed to
-match the tiles' internal insertion delay. A chain of BUFx16f sits between the
+match the tiles' internal insertion delay. A chain of BUFx12f sits between the
 ``axi_clk`` port and its tree. The clock-tree stage adds one cell at a time
 until the mean arrival of the ``axi_clk`` registers equals that of the
 ``core_clk`` registers they exchange data with (``u_regs`` and
@@ -135,36 +135,36 @@ until the mean arrival of the ``axi_clk`` registers equals that of the
    * - ``core_clk`` at the registers on paths across a tile boundary, in the
        tiles and the spine, mean of the latest arrivals (flat, with sign-off's
        parasitics)
-     - 472.0 ps
-     - 317.1 ps
-     - ``release-1.0.1`` (``own-clock``)
+     - 446.2 ps
+     - 297.0 ps
+     - ``release-1.1`` (``own-clock``)
    * - the same registers, worst distance from that mean
-     - 41.3 ps
+     - 45.3 ps
      - 33.0 ps
-     - ``release-1.0.1`` (``own-clock``)
+     - ``release-1.1`` (``own-clock``)
    * - ``core_clk`` at the spine's registers, mean (late at SS, early at FF)
-     - 482.0 ps
-     - 283.2 ps
-     - ``release-1.0.1``, the top's final stage
+     - 470.8 ps
+     - 274.3 ps
+     - ``release-1.1``, the top's final stage
    * - ``core_clk`` inside a tile, from its ``clk`` pin (the tile's Liberty,
        midway between its shortest and longest tree paths)
-     - 186.2 ps
-     - 127.1 ps
-     - ``release-1.0.1``, the top's final stage
+     - 164.9 ps
+     - 113.3 ps
+     - ``release-1.1``, the top's final stage
    * - ``core_clk`` at the registers that exchange data with ``axi_clk``
        (``u_regs`` and ``u_reset_pipeline``), mean of each register's early
        and late arrival
-     - 446.8 ps
-     - 300.4 ps
-     - ``release-1.0.1``, the top's final stage
+     - 436.6 ps
+     - 289.7 ps
+     - ``release-1.1``, the top's final stage
    * - ``axi_clk`` at the spine's AXI registers, the same mean
-     - 442.9 ps
-     - 295.9 ps
-     - ``release-1.0.1``, the top's final stage
+     - 429.3 ps
+     - 284.9 ps
+     - ``release-1.1``, the top's final stage
    * - ``axi_clk`` registers less their ``core_clk`` partners
-     - -4.0 ps
-     - -4.5 ps
-     - ``release-1.0.1``, the top's final stage
+     - -7.3 ps
+     - -4.8 ps
+     - ``release-1.1``, the top's final stage
 
 The ``own-clock`` rows are timed flat with sign-off's parasitics. The rows of
 the top's final stage come from its log (``clock:`` lines, and ``domains:``
@@ -298,7 +298,7 @@ chain    clock             flip-flops                   length       at scan_out
 
 The tile's 4,774 flip-flops fall into chains of 596 and 597 by the stitching
 rule (``flow/common/scan.tcl``). ``own-scan`` shifted every chain on the
-routed netlists of ``release-1.0.1`` and reports 596 and 597 at the tile,
+routed netlists of ``release-1.1`` and reports 596 and 597 at the tile,
 4,768 to 4,776 at the top, 448 on chain 8 and 67 on chain 9. The longest
 chain takes 4,776 shift cycles, 47.8 us at 100 MHz. The order of every chain
 is written by the flow: ``build/tile/scan_chains.txt`` for the tile's eight
@@ -335,15 +335,15 @@ workload's power, from the bump to every cell of every tile instance. That is
 2.4% at the workload's power, shared out as 0.8% inside a tile and 1.6% from
 the bumps to the tile pins. The peak workload is the bench's full-rate
 broadcast, and power is counted over its window (6,205 to 18,609 ns of the
-workload run). In ``window-1.0`` (``runs/window-1.0.rst``, on release 1.0's
-layout), and again in ``release-1.0.1``, a tile draws 10.44 mW and the whole bus 87.6 mW at SS, 139 mA per
-rail at 0.63 V. The drop is 0.410% (VDD) and 0.370% (VSS) inside a tile and
-0.731% and 0.660% from the bumps, and from the bump to the worst tile cell
-1.05% and 1.04% at 1.25 times that power. Release 1.0's figures (7.53 and
-63.8 mW, and the drops at them) were averages over the whole workload run,
-less than half of it at full rate, and are replaced by these. The power grid
-document gives the drop of each level, the drop per tile instance and the
-drop maps of each rail, all at the windowed power.
+workload run). In ``release-1.1`` (``runs/release-1.1.rst``) a tile draws
+7.72 mW and the whole bus 65.4 mW at SS, 104 mA per rail at 0.63 V. The drop
+is 0.418% (VDD) and 0.388% (VSS) inside a tile and 0.651% and 0.539% from the
+bumps, and from the bump to the worst tile cell 0.81% and 0.77% at 1.25 times
+that power. Release 1.0.1 drew 10.44 mW a tile and 87.6 mW for the bus in the
+same window; release 1.1 recovered most of the difference in the clock
+network (``runs/clock-power-1.0.1.rst``). The power grid document gives the
+drop of each level, the drop per tile instance and the drop maps of each
+rail, all at the windowed power.
 
 Hand-off views
 --------------
@@ -380,7 +380,7 @@ instance (``flow/common/names.tcl``).
 Known limitations
 -----------------
 
-In ``release-1.0.1`` both levels pass sign-off and every one of the
+In ``release-1.1`` both levels pass sign-off and every one of the
 project's own checks passes, so ``signoff/pending`` is empty. These items
 remain open:
 
@@ -391,13 +391,12 @@ remain open:
    * - item
      - figure and record
    * - Flat timing reports drivers without parasitics in every session: the
-       tree builder's dummy clock loads (``clkload*``), whose outputs are
-       unconnected, the 23 unread AXI inputs, and in each tile one repeater
-       (``wire3275``) that drives a net without a load, which the route
-       stage reports as dangling. None drives a loaded net.
-     - 2,797 drivers, 2,766 of them dummy loads (``release-1.0.1``,
-       ``own-timing-flat``, listed with
-       ``report_parasitic_annotation -report_unannotated`` at SS)
+       23 unread AXI inputs, and in each tile four nets with a single pin,
+       which the route stage reports as dangling (``RSZ-0104``). None drives a
+       loaded net.
+     - 55 drivers (``release-1.1``, ``own-timing-flat``; release 1.0.1 had
+       2,797, 2,766 of them the dummy clock loads that release 1.1 no longer
+       uses)
    * - With ``test_mode`` high, a write in flight across an AXI reset can be
        lost.
      - interface document, "Test mode"

@@ -219,22 +219,20 @@ draws the figure of sign-off's per-instance table, and every tile at the top
 the sum of the tile's table. It checks that the solver's total is the power
 it set, adds the top's drop at each tile's pins to the drop inside that tile,
 and scales the sum by 1.25, which is exact for a static solve, whose drop is
-linear in the load currents. Every figure here is from ``window-1.0``
-(``runs/window-1.0.rst``): sign-off's runs with ``--record`` and ``own-ir``
-on release 1.0's databases. The release run of release 1.0.1,
-``release-1.0.1`` (``runs/release-1.0.1.rst``), rebuilt the same layout from
-nothing and gave every one of these figures again, and the same four maps
-byte for byte.
+linear in the load currents. Every figure here is from ``release-1.1``
+(``runs/release-1.1.rst``), release 1.1's release run, whose sign-off runs
+and ``own-ir`` drew the four maps in ``doc/images/``.
 
-Release 1.0's power and drop figures (tile 7.53 mW, top 63.8 mW; drops of
-0.345% and 0.357% in the tile and 0.675% and 0.599% from the bumps) were
-averages over the whole workload run, less than half of which is at full
-rate. ``window-1.0`` replaces them. Its bump-to-cell figures also replace
-release 1.0's, which were at ``own-ir``'s own toggle-rate estimate of the
-power (15.33 mW a tile, 126.3 mW for the top); those stay in
-``runs/release-1.0.rst`` as a bound: they lie above the figures below
-(1.26% and 1.37% at the worst instance) because the estimate is above the
-windowed power.
+Release 1.1 recovered clock power in both levels (``runs/clock-power-1.0.1.rst``),
+so a tile draws 7.72 mW in the window against release 1.0.1's 10.44 mW, and
+the bus 65.4 mW against 87.6 mW; the grid was not touched. Release 1.0.1's
+figures (``window-1.0`` and ``release-1.0.1``, on release 1.0's layout) were
+drops of 0.410% and 0.370% in the tile, 0.731% and 0.660% from the bumps, and
+1.05% and 1.04% from bump to tile cell at 1.25 times the power. Release 1.0's
+were averages over the whole workload run (tile 7.53 mW, top 63.8 mW), and
+its bump-to-cell figures rested on ``own-ir``'s own toggle-rate estimate of
+the power (15.33 mW a tile, 126.3 mW for the top); those stay in
+``runs/release-1.0.rst`` as a bound.
 
 .. list-table::
    :header-rows: 1
@@ -246,47 +244,49 @@ windowed power.
      - limit
      - run
    * - power at SS, ``test=workload``, full-rate window
-     - 87.6 mW, of which 83.5 mW in the eight tiles (10.44 mW each) and
-       4.06 mW in the top's own cells
+     - 65.4 mW, of which 61.7 mW in the eight tiles (7.72 mW each) and
+       3.70 mW in the top's own cells
      -
      -
-     - ``window-1.0``
+     - ``release-1.1``
    * - current per rail at 0.63 V, and per bump on average
-     - 139.0 mA, 7.7 mA a bump
-     - 139.0 mA, 7.7 mA a bump
+     - 103.9 mA, 5.8 mA a bump
+     - 103.9 mA, 5.8 mA a bump
      -
      - from the power above
    * - drop inside the tile, 1x
-     - 0.410% (2.58 mV at ``output2822``, 78.92, 57.78)
-     - 0.370% (2.33 mV at ``output2781``, 73.04, 57.51)
+     - 0.418% (2.63 mV at ``clkbuf_leaf_8_u_filter.stage3_clk``, 68.58,
+       57.78)
+     - 0.388% (2.44 mV at ``clkbuf_leaf_8_u_filter.stage3_clk``, 68.58,
+       57.51)
      - 0.8%
-     - ``window-1.0``, ``abus_tile``
+     - ``release-1.1``, ``abus_tile``
    * - drop from the bumps, 1x
-     - 0.731% (4.60 mV at ``delaybuf_58_core_clk``, 185.44, 68.04)
-     - 0.660% (4.16 mV at ``axi_clk_delay_115759``, 6.59, 63.45)
+     - 0.651% (4.10 mV at ``delaybuf_80_core_clk``, 190.30, 67.50)
+     - 0.539% (3.40 mV at ``output4512``, 425.01, 1.89)
      - 1.6%
-     - ``window-1.0``, ``abus_top``
+     - ``release-1.1``, ``abus_top``
    * - drop from bump to tile cell, 1.25 times the windowed power, worst
        instance
-     - 1.05% (6.62 mV, ``u_tile4``)
-     - 1.04% (6.58 mV, ``u_tile4``, ``u_tile6``)
+     - 0.81% (5.13 mV, ``u_tile4``)
+     - 0.77% (4.85 mV, ``u_tile6``)
      - 3%
-     - ``window-1.0``, ``own-ir``
+     - ``release-1.1``, ``own-ir``
    * - grid after routing
      - every grid shape unchanged: 18,615 at the tile, 85,944 at the top
      -
      - not thinned
-     - ``release-1.0.1``, ``own-grid``
+     - ``release-1.1``, ``own-grid``
 
-The tile's worst points are the core-side output buffers at its north edge,
-which drive the fan-out to the core's banks; over the whole run they had been
-clock buffers. The top's worst points are delay buffers in the spine's clock
-paths: the ``core_clk`` delay buffer on the line of the middle bump row on
-VDD, and a buffer of the ``axi_clk`` chain at the west edge on VSS.
+In release 1.1 the tile's worst point on both rails is a leaf buffer of the
+filter's third-stage clock at the north edge, where the filter's gated
+registers toggle in nearly every cycle of the window. The top's worst point
+on VDD is a ``core_clk`` delay buffer on the line of the middle bump row, and
+on VSS a core-side output buffer at the south edge.
 
-The windowed power is 88% of the 100 mW that the grid was sized for (a tile
-10.44 mW against 12 mW with its clock tree, the top's cells 4.06 mW against
-4.4 mW), and 1.25 times it, 109.4 mW, is under the 124 mW of the sizing. No
+The windowed power is 65% of the 100 mW that the grid was sized for (a tile
+7.72 mW against 12 mW with its clock tree, the top's cells 3.70 mW against
+4.4 mW), and 1.25 times it, 81.8 mW, is under the 124 mW of the sizing. No
 bar failed, so the grid was not changed.
 
 Drop budget at the windowed power:
@@ -294,16 +294,16 @@ Drop budget at the windowed power:
 ======================  ============  =========================  ===============
 share                   limit         windowed workload          margin
 ======================  ============  =========================  ===============
-inside a tile, 1x       0.8%          0.410% VDD, 0.370% VSS     0.39%
-bumps to tile pins, 1x  1.6%          0.731% VDD, 0.660% VSS     0.87%
-bump to tile cell,      3%            1.05% VDD, 1.04% VSS       1.95%
+inside a tile, 1x       0.8%          0.418% VDD, 0.388% VSS     0.38%
+bumps to tile pins, 1x  1.6%          0.651% VDD, 0.539% VSS     0.95%
+bump to tile cell,      3%            0.81% VDD, 0.77% VSS       2.19%
 1.25x                                 (worst instance)
 ======================  ============  =========================  ===============
 
 Bump to cell, by tile instance
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``own-ir`` in ``window-1.0``, at 1.25 times the windowed workload power: the
+``own-ir`` in ``release-1.1``, at 1.25 times the windowed workload power: the
 drop from the bumps to each tile instance's M6 pins, from the analysis of the
 top with each tile's power placed on the tile, plus the drop inside the tile
 from the tile's own analysis, against the 18.9 mV (3% of 0.63 V) of the
@@ -321,58 +321,58 @@ meet the top's M7.
      - VSS: top at its pins + tile = sum
      - VSS, % of 0.63 V
    * - ``u_tile0``
-     - 3.36 + 3.17 = 6.53 mV
-     - 1.04%
-     - 3.39 + 2.87 = 6.25 mV
-     - 0.99%
+     - 2.50 + 2.58 = 5.08 mV
+     - 0.81%
+     - 2.52 + 2.09 = 4.61 mV
+     - 0.73%
    * - ``u_tile1``
-     - 2.90 + 3.17 = 6.07 mV
-     - 0.96%
-     - 2.85 + 2.87 = 5.72 mV
-     - 0.91%
+     - 2.16 + 2.58 = 4.74 mV
+     - 0.75%
+     - 2.12 + 2.09 = 4.21 mV
+     - 0.67%
    * - ``u_tile2``
-     - 3.39 + 3.17 = 6.56 mV
-     - 1.04%
-     - 2.99 + 2.87 = 5.86 mV
-     - 0.93%
+     - 2.51 + 2.58 = 5.09 mV
+     - 0.81%
+     - 2.23 + 2.09 = 4.32 mV
+     - 0.69%
    * - ``u_tile3``
-     - 3.09 + 3.17 = 6.26 mV
-     - 0.99%
-     - 2.71 + 2.87 = 5.57 mV
-     - 0.88%
+     - 2.29 + 2.58 = 4.87 mV
+     - 0.77%
+     - 2.01 + 2.09 = 4.10 mV
+     - 0.65%
    * - ``u_tile4``
-     - 3.45 + 3.17 = 6.62 mV
-     - 1.05%
-     - 3.71 + 2.87 = 6.58 mV
-     - 1.04%
+     - 2.55 + 2.58 = 5.13 mV
+     - 0.81%
+     - 2.75 + 2.09 = 4.84 mV
+     - 0.77%
    * - ``u_tile5``
-     - 3.12 + 3.17 = 6.29 mV
-     - 1.00%
-     - 2.24 + 2.87 = 5.10 mV
-     - 0.81%
+     - 2.31 + 2.58 = 4.89 mV
+     - 0.78%
+     - 1.66 + 2.09 = 3.75 mV
+     - 0.60%
    * - ``u_tile6``
-     - 3.04 + 3.17 = 6.21 mV
-     - 0.99%
-     - 3.71 + 2.87 = 6.58 mV
-     - 1.04%
+     - 2.25 + 2.58 = 4.83 mV
+     - 0.77%
+     - 2.76 + 2.09 = 4.85 mV
+     - 0.77%
    * - ``u_tile7``
-     - 2.94 + 3.17 = 6.11 mV
-     - 0.97%
-     - 2.60 + 2.87 = 5.47 mV
-     - 0.87%
+     - 2.19 + 2.58 = 4.77 mV
+     - 0.76%
+     - 1.94 + 2.09 = 4.03 mV
+     - 0.64%
    * - the top's own cells
-     - 5.79 mV
-     - 0.92%
-     - 5.07 mV
-     - 0.81%
+     - 5.15 mV
+     - 0.82%
+     - 4.28 mV
+     - 0.68%
 
 Drop maps
 ^^^^^^^^^
 
-The maps are ``own-ir``'s, from release 1.0's final databases, at the
-windowed workload power without the 1.25 factor: 10.44 mW in the tile, and
-87.6 mW for the top, of which each tile's 10.44 mW is drawn at its pins. They
-come from ``window-1.0``. Each map is binned in 2 um squares, and its colour
+The maps are ``own-ir``'s, from release 1.1's final databases, at the
+windowed workload power without the 1.25 factor: 7.72 mW in the tile, and
+65.4 mW for the top, of which each tile's 7.72 mW is drawn at its pins. They
+come from ``release-1.1``. Each map is binned in 2 um squares, and its colour
 scale, in mV, is in its legend; the scale runs from 0 to the analysis's worst
 drop. The tile is mapped on its rails and the top on M7, where its grid meets
 the tile pins, so the notches show as gaps in the top's maps.
@@ -390,26 +390,26 @@ the tile pins, so the notches show as gaps in the top's maps.
    * - ``doc/images/ir_tile_VDD.png``
      - tile, VDD
      - M1 rails
-     - 10.44 mW
-     - 0 to 2.538 mV
+     - 7.72 mW
+     - 0 to 2.064 mV
    * - ``doc/images/ir_tile_VSS.png``
      - tile, VSS
      - M1 rails
-     - 10.44 mW
-     - 0 to 2.292 mV
+     - 7.72 mW
+     - 0 to 1.673 mV
    * - ``doc/images/ir_top_VDD.png``
      - top, VDD
      - M7
-     - 87.6 mW, the tiles' share on their pins
-     - 0 to 4.633 mV
+     - 65.4 mW, the tiles' share on their pins
+     - 0 to 4.121 mV
    * - ``doc/images/ir_top_VSS.png``
      - top, VSS
      - M7
-     - 87.6 mW, the tiles' share on their pins
-     - 0 to 4.058 mV
+     - 65.4 mW, the tiles' share on their pins
+     - 0 to 3.426 mV
 
 .. image:: images/ir_top_VDD.png
-   :alt: VDD drop of the top at the windowed workload power, window-1.0
+   :alt: VDD drop of the top at the windowed workload power, release-1.1
 
 Feed points for sign-off
 ------------------------

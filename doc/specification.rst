@@ -74,6 +74,17 @@ select ORed with the swap and with the reset. Each entry's base has its own
 gate, opened by the write select alone, because bases keep their values
 through a reset.
 
+Above the entry gates, each bank has a gate of its own (``u_bank_gate``) that
+opens for a write to that bank, for a swap that clears its masks, and for the
+reset. The entry gates take their clock from it, so while the tables stand
+still, as they do through a layer's full-rate broadcast, no entry gate sees a
+clock edge. A base gate stays shut through a reset even though its bank gate
+opens, since its write select is low in reset. The configuration port's
+operation and read registers (``group_q``, ``wdata_q``, ``read_active_q``,
+``rvalid_q`` and ``rdata_q``) sit behind one more gate (``u_config_gate``),
+open while an operation is on the bus or a read is being answered, and in
+reset.
+
 Configuration bus
 ^^^^^^^^^^^^^^^^^
 
@@ -199,10 +210,20 @@ Clock trees
 ^^^^^^^^^^^
 
 Both levels build their trees from SLVT buffers (BUFx4, BUFx8 and BUFx12f,
-with a BUFx16f root), and every clock gate becomes ``ICGx2_ASAP7_75t_SL``
-before the tree is built, so that gated and free branches scale alike from SS
-to FF. The tile's tree reaches its registers at about 219 ps at SS and 140 ps
-at FF (mean, the tile's sign-off in ``release-1.0.1``).
+with a BUFx12f root, which the tree builder also uses for its delay chains),
+and every clock gate becomes ``ICGx2_ASAP7_75t_SL`` before the tree is built,
+so that gated and free branches scale alike from SS to FF. The trees have no
+dummy loads, which only even out leaf delays and draw power in every cycle.
+
+In the tile, each entry gate of the tables drives its 12 (base) or one (mask)
+registers directly, with no buffers under it. While the tree is built, each
+entry gate keeps one of its registers and the rest are taken off, so the tree
+builder balances the gate as a single leaf. They are joined to the gate again
+right after. Left to itself, the builder put two levels of BUFx16f under each
+base gate and delayed the free branches to match them
+(``runs/clock-power-1.0.1.rst``). The tile's tree reaches its registers at about 200 ps at SS and 125 ps
+at FF (mean, the tile's sign-off in ``release-1.1``), against 219 and 140 ps
+in release 1.0.1.
 
 At the top, ``core_clk`` serves the spine's registers and the eight tiles'
 ``clk`` pins, each through a BUFx8 of its own beside the pin. The tree builder
@@ -210,9 +231,9 @@ reads the tile's insertion delay from its Liberty and delays the spine's
 registers to match, so that the spine and the tiles' registers reach the same
 mean arrival. ``axi_clk`` has a short tree of its own, and would reach its
 registers about 250 ps before the ``core_clk`` registers that it exchanges
-data with (``u_regs`` and ``u_reset_pipeline``). A chain of BUFx16f, the cell
+data with (``u_regs`` and ``u_reset_pipeline``). A chain of BUFx12f, the cell
 of the core tree's own delay chains, sits between the ``axi_clk`` port and its
-tree. The chain grows one cell at a time (about 11 ps at FF) until the mean
+tree. The chain grows one cell at a time (about 9 ps at FF) until the mean
 arrival of the ``axi_clk`` registers equals that of those ``core_clk``
 partners at FF, where hold is judged. Because the chain and the core tree use
 the same cells, the two groups then also stay level at SS. The clock-tree
@@ -220,12 +241,12 @@ stage judges the arrivals with clock wires estimated on M7. The long
 ``core_clk`` trunk to the spine is routed on the upper layers, and the skew
 that extraction gives lies near the M6 and M7 estimates, not the M5 one. A
 chain sized on the M5 estimate left the ``axi_clk`` registers about 22 ps
-late at FF (``top-axi-balance``). In ``release-1.0.1`` the chain has 21
-cells.
+late at FF (``top-axi-balance``). In ``release-1.1`` the chain has 24
+cells (21 BUFx16f in release 1.0.1).
 
 The table gives the mean arrival of the ``axi_clk`` registers less that of
-their partners. Both routed rows rest on the flow's own extraction, and the
-``release-1.0.1`` row is read from the ``domains:`` lines of the top's final
+their partners. The routed rows rest on the flow's own extraction, and the
+release rows are read from the ``domains:`` lines of the top's final
 stage.
 
 ==========================================  ===============  ===============
@@ -239,7 +260,18 @@ try, ``top-axi-balance``)
 21 BUFx16f, balanced to the partners at FF  -4.0 ps          -4.5 ps
 on M7 estimates, routed
 (``release-1.0.1``)
+24 BUFx12f, the same, routed                -7.3 ps          -4.8 ps
+(``release-1.1``)
 ==========================================  ===============  ===============
+
+The spine's acknowledgment counters sit behind a gate of their own
+(``u_counter_gate``), open while an acknowledgment, a grant or a release is on
+its way and in reset. With their 120 registers off the free tree, the tree
+builder left six arbiter registers on one leaf about 90 um across, with 82 ps
+of slew at their clock pins at SS. The clock-tree stage now gives the
+registers of such a leaf (over 65 ps) that lie more than 25 um from its driver
+a BUFx8 of their own, which brought the worst register clock pin to 41 ps at
+SS on the clock-tree database.
 
 Floorplan
 ---------
@@ -301,7 +333,7 @@ spine               11.88         44 rows between the tile rows, arbiter and cou
 port-buffer strips  2.97          11 rows north and south of the tile rows, stopped at each notch
 end columns         10            ring turnarounds and their repeaters
 channels            4             between tiles in a row (limit 10); 3.984 as placed
-                                  (``own-floorplan-top``, ``release-1.0.1``)
+                                  (``own-floorplan-top``, ``release-1.1``)
 ==================  ============  ===================================================================
 
 The R180 tiles have their notch at the south-west corner and their ring ports
@@ -336,10 +368,9 @@ which is 2.4% at 1.0 times. The drops of the two levels add, so the limit is
 shared out as 0.8% inside a tile and 1.6% from the bumps to the tile pins. The
 sign-off configurations judge each level at 1.0 times with these shares, at
 the power of the workload's full-rate window; the project's own IR script
-checks the sum at 1.25 times that power. In ``window-1.0`` and
-``release-1.0.1`` the shares are
-0.410% (tile) and 0.731% (bumps to tile pins) on VDD, and the sum at 1.25
-times is 1.05% at the worst tile instance (``doc/power_grid.rst``).
+checks the sum at 1.25 times that power. In ``release-1.1`` the shares are
+0.418% (tile) and 0.651% (bumps to tile pins) on VDD, and the sum at 1.25
+times is 0.81% at the worst tile instance (``doc/power_grid.rst``).
 
 Timing budgets
 --------------
@@ -396,55 +427,58 @@ the whole tile, to the value from 32 to 128 that brings the tile nearest
 =======================  ========  ==========  ==========  ========
 level                    planned   synthesis   placement   routed
 =======================  ========  ==========  ==========  ========
-``abus_tile``            19,000    19,627      20,431      23,032
-``abus_top``, without    10,000    2,037       7,050       8,554
+``abus_tile``            19,000    19,510      20,431      21,706
+``abus_top``, without    10,000    2,019       7,050       8,174
 the tiles
 =======================  ========  ==========  ==========  ========
 
-The synthesis and routed counts are those of ``release-1.0.1``
-(``runs/signoff.csv`` and the final stages, taps and fill aside). The placed
+The synthesis and routed counts are those of ``release-1.1``
+(``runs/signoff.csv`` and the final stages, taps and fill aside); release
+1.0.1 had 19,627 and 23,032 in the tile and 2,037 and 8,554 at the top. The placed
 counts, taps aside, come from ``tile-place-outline`` and ``ci-3095392``,
 before the clock trees.
 
 Tile cells
 ^^^^^^^^^^
 
-At ``GROUPS`` = 96 the tile comes 627 cells (3%) over the plan. 64 entries
+At ``GROUPS`` = 96 the tile comes 510 cells (3%) over the plan. 64 entries
 gave 15,308 cells and 128 gave 24,015 (``trial_synthesis``). The synthesized
-cells average 0.140 um2 (2,754 um2 for 19,627 cells), a little under the
-0.15 um2 that the first outline assumed, and the outline above is derived from
-the netlist itself. From synthesis to routing the tile gains 3,405 cells: a
-BUFx2 on each of its 1,217 ports, the clock tree (1,069 buffers at the
-clock-tree stage) and the hold cells (1,151 routed, 689 of them placed at the
-clock-tree stage). Hold repair may use the delay cells ``HB1xp67`` to
+cells of release 1.0.1 averaged 0.140 um2 (2,754 um2 for 19,627 cells), a
+little under the 0.15 um2 that the first outline assumed, and the outline
+above is derived from the netlist itself. Release 1.1 synthesizes to 19,510
+cells. Routed, the tile has 21,706 cells: 1,216 port buffers (BUFx2), 369
+clock buffers, 393 clock gates and 1,058 hold cells beside the logic. Release
+1.0.1 had 23,032, with 1,412 clock buffers (343 of them dummy loads) and
+1,151 hold cells. Hold repair may use the delay cells ``HB1xp67`` to
 ``HB4xp67``, and every hold cell of the routed tile is an HB4, which does the
 work of three BUFx2. They serve mainly the inputs, because every input
 has 0 ps of hold budget outside the tile. Few scan hops need one, since the
 chains follow the clock tree (``tile-hold-restitch``). Routed, the cells
-cover 3,645 um2, or 59.0% of the L with the taps, against 51.6% after
-placement (``release-1.0.1``). The 52% target is judged after placement on
-the cells alone, which fill 51.2% of the L (``own-floorplan-top``).
+cover 3,442 um2, or 55.7% of the L with the taps (``release-1.1``; 3,645 um2
+and 59.0% in release 1.0.1). The 52% target is judged after placement on the
+cells alone, which fill 51.0% of the L (``own-floorplan-top``).
 
 Top cells
 ^^^^^^^^^
 
-The top comes to 2,037 cells after synthesis, a fifth of the plan. The
+The top comes to 2,019 cells after synthesis, a fifth of the plan. The
 requirement gives no breakdown of its 10,000 cells. Outside the tiles the top
 holds only the control of the bus and its configuration path: the round-robin
 arbiter, one acknowledgment counter per producer, the layer-end controller,
 the AXI4-Lite bridge and register block, the configuration bus to the tiles,
 and the reset synchronizers and pipeline. That is 519 flip-flops (the 515 of
-chains 8 and 9 and the four synchronizer stages) and 13 clock gates
-(``trial_synthesis``). Nothing 256 bits wide passes through the spine. The
+chains 8 and 9 and the four synchronizer stages) and 14 clock gates, one of
+them added in release 1.1 for the acknowledgment counters. Nothing 256 bits wide passes through the spine. The
 ring runs from tile to tile as wire with repeaters, each tile writes its
 core's banks at its own core edge, and the tables sit in the tiles. No logic is
 added to reach the planned count.
 
 The cells that follow the width of the bus come at the top only in the
 physical flow: a buffer on each switching port (4,696 of them on the core
-ports, in the strips), hold buffers (1,181 in the routed top of
-``release-1.0.1``, 941 of them from global route) and the clock trees with
+ports, in the strips), hold buffers (821 in the routed top of
+``release-1.1``: 206 from the clock-tree stage, 435 from global route and 180
+from the ECO; 1,181 in release 1.0.1) and the clock trees with
 the delay buffers that match the spine's registers to the tiles. Routed, the
-top has 8,554 cells of 865 um2 (``release-1.0.1``). The spine's rows are
+top has 8,174 cells of 830 um2 (``release-1.1``). The spine's rows are
 6.0% full after placement (697 um2 in 11,577 um2 of rows, ``ci-3095392``), so
 the spine's size is not set by its cells.

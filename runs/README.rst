@@ -449,3 +449,69 @@ something has its own record in this folder.
      - \-
      - \-
      - ``release-1.0.1``
+   * - clock-power-1.0.1
+     - 7d0188d (release-1.0.1's sign-off runs)
+     - both
+     - clock power by component: tile 4.483 mW, top 1.665 mW, each equal to sign-off's clock_power_mw
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``clock-power-1.0.1``
+   * - clock-tree trials
+     - c3b6387's RTL, scratch tree settings
+     - both
+     - clock tree, then make power-estimate: tile 10.32 mW (release-1.0.1) to 7.59 mW, clock network 4.49 to 1.62 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - tile 3,336 at the clock-tree stage
+     - ``clock-tree-1.1``
+   * - record run of 690ccab
+     - 690ccab
+     - tile
+     - signoff --record: FAIL (clocks: 91.6 ps of slew at TT at the table base registers, limit 60); 7.68 mW
+     - +24.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,357
+     - ``clock-tree-1.1``
+   * - record run of 6b3198a
+     - 6b3198a
+     - both
+     - make signoff with SIGNOFF_RECORD=1: tile PASS (27 passed), top PASS (29 passed); own-timing-flat FAIL (hold -3.6 ps at FF on u_tile1's core inputs); tile 7.72 mW, top 65.4 mW
+     - tile +25.6, top +114.6
+     - 0
+     - tile +11.1, top +8.6 (flat -3.6)
+     - 0
+     - 0
+     - tile 3,442 (21,706 cells), top 816
+     - ``release-1.1``
+   * - top ECO of cb0ccd3 on 6b3198a's top
+     - cb0ccd3
+     - top
+     - ECO with a 16 ps hold margin: 180 hold buffers; own-timing-flat PASS (hold +3.1 ps at FF)
+     - +124.5 (flow)
+     - 0
+     - +10.7 (flow), flat +3.1
+     - 0
+     - \-
+     - \-
+     - ``release-1.1``
+   * - release-1.1
+     - cb0ccd3
+     - both
+     - make release from an empty build at the default THREADS=5: make signoff with the release bars (tile PASS, top PASS, own checks 8 of 8), make handoff (21 views read back); 1 h 51 min; tile 7.72 mW, top 65.4 mW
+     - tile +25.6, top +115.1
+     - 0
+     - tile +11.1, top +10.7 (flat +3.1)
+     - 0
+     - 0
+     - tile 3,442 (21,706 cells), top 830 (8,174 cells)
+     - ``release-1.1``

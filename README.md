@@ -16,12 +16,126 @@ up to M9 and a bump array on a 40 um pitch.
 
 ![routed top](doc/images/top_routed.png)
 
-The routed top of `release-1.0`: eight tiles in two rows around the spine,
+The routed top of `release-1.1`: eight tiles in two rows around the spine,
 with the notches, kept clear for the cores' banks, at the die's edges.
+
+## Releases
+
+Tags do not reach the landed repository, so each release is named by its
+commit.
+
+| release | commit | release run | what changed |
+|---|---|---|---|
+| 1.1 | `cb0ccd3` | `release-1.1` (`runs/release-1.1.rst`) | clock power recovered at the full-rate window |
+| 1.0.1 | `b8e13b1` | `release-1.0.1` (`runs/release-1.0.1.rst`) | power and IR drop counted over the full-rate window; layout as 1.0 |
+| 1.0 | `a5d02eb` | `release-1.0` (`runs/release-1.0.rst`) | first release |
+
+A release is built from its commit in a clean clone, with an empty `build/`
+folder (a link to a folder outside the checkout will do) and no variable
+set:
+
+    git clone REPOSITORY jasperware-abus
+    cd jasperware-abus
+    git checkout b8e13b1
+    make release
+
+`make release` refuses a checkout with changes, and writes its steps and
+times to `build/release/`. The testbench, reference model and limits of
+`b8e13b1` are the ones that sign-off's lock still holds, so release 1.0.1
+builds from its commit in this way, and its run record gives the figures it
+must reproduce. `THREADS` must stay at its default of 5.
+
+## Release 1.1
+
+Release 1.1 is commit `cb0ccd3`. It recovers clock power at the
+workload's full-rate window, with the function, the floorplans, both power
+grids and every target of the requirements as in release 1.0.1. Both levels
+are signed off with the release bars, `SIGNOFF PASS` at `abus_tile` (28
+checks) and `abus_top` (30 checks), the eight own checks pass, and
+`signoff/pending` is empty. The release run, `release-1.1`
+(`runs/release-1.1.rst`), is `make release` with no variable set on a clean
+clone of `cb0ccd3` with an empty `build/` folder, from 04:28:47 to
+06:19:41 UTC (1 h 51 min): `make signoff` with the release bars at both
+levels and the own checks (1 h 47 min), then `make handoff` (21 views
+written and read back, 217 s). Every figure in "Targets and results" is from
+`release-1.1` unless its row names another run.
+
+What changed, each at the part of the clock network that
+`runs/clock-power-1.0.1.rst` found it in:
+
+- RTL, after the freeze (`c3b6387`). Each table bank has a clock gate above
+  its 96 entry gates that opens only for a write to that bank, a swap that
+  clears it, or a reset, so in the window no entry gate sees an edge (row:
+  table gates, 0.664 mW). The tile's configuration operation and read
+  registers, and the spine's acknowledgment counters, sit behind gates of
+  their own (rows: free-clock registers with idle inputs, 22 in the tile and
+  120 at the top). Every gate has `SE` on `scan_en`.
+- Tile clock tree (`690ccab`, `6b3198a`). Each table entry gate drives its
+  registers directly, with no tree under it (576 BUFx16f and their leakage,
+  0.411 mW); the tree has no dummy loads (0.491 mW) and a BUFx12f root, which
+  the tree builder also uses for its delay chains (61 BUFx16f delay buffers,
+  0.652 mW, became 10 BUFx12f). The base gates are ICGx6p67DC, which keeps
+  the clock slew of their 12 registers under the 60 ps limit.
+- Top clock tree (`690ccab`). The same root and no dummy loads; a leaf whose
+  far registers see over 65 ps of slew gets a buffer for them.
+- Top ECO (`cb0ccd3`). Hold is repaired 16 ps beyond the uncertainty, since
+  the tiles' views read the hold of their core inputs about 13 ps better than
+  flat timing does.
+- A second testbench of the configuration path (`tests/abus_config_tb.sv`,
+  `ac1ce95`) catches the four mutants that the locked bench let through once
+  the bank gates were in. It counts for the mutants and coverage checks, but
+  not at a release, where the locked bench alone catches 28 of 30 and 18 of
+  20 in the tile, above the bars.
+
+The gates and the tree plan were judged on the clock-tree database with the
+workload's activity before they were routed (`make power-estimate`,
+`runs/clock-tree-1.1.rst`); the base gates' size and the ECO's hold margin
+answer misses that the record run of `6b3198a` found after routing.
+
+| figure, signoff at SS over the window unless named | release 1.0.1 (`release-1.0.1`) | release 1.1 (`release-1.1`) | target |
+|---|---|---|---|
+| tile, total power | 10.44 mW | 7.72 mW | at most 9.5 mW |
+| tile, clock network | 4.48 mW | 1.67 mW | at most 3.6 mW |
+| of which free-running tree buffers | 1.210 mW | 0.510 mW | |
+| of which delay buffers | 0.652 mW (61 BUFx16f) | 0.078 mW (10 BUFx12f) | |
+| of which dummy loads | 0.491 mW (343) | none | |
+| of which table gates | 0.664 mW (384) | 0.141 mW (387, the bank and configuration gates with them) | |
+| of which trees under the table gates | 0.411 mW (576 BUFx16f) | 0.037 mW (55 buffers, under the bank and configuration gates) | |
+| of which filter and queue gates with their trees | 0.546 mW | 0.506 mW | |
+| of which register clock pins | 0.226 mW | 0.221 mW | |
+| of which clock wires | 0.281 mW | 0.173 mW | |
+| tile, sequential / combinational / leakage | 2.39 / 3.56 / 0.95 mW | 2.36 / 3.69 / 0.57 mW | |
+| top, total power | 87.6 mW | 65.4 mW | at most 80 mW |
+| top's own cells / of which clock network | 4.06 / 1.66 mW | 3.70 / 1.45 mW | |
+| tile cells routed (clock buffers, hold cells) | 23,032 (1,412, 1,151 for 0.110 mW) | 21,706 (369, 1,058 for 0.095 mW) | |
+| tile cell area, routed | 3,645 um2 | 3,442 um2 | |
+| top cells routed, cell area | 8,554, 865 um2 | 8,174, 830 um2 | |
+| setup at SS, `func`, tile / top | +11.2 / +104.3 ps | +25.6 / +115.1 ps | 0 |
+| hold at FF, tile / top / flat | +11.6 / +11.1 / +4.6 ps | +11.1 / +10.7 / +3.1 ps | 0 |
+| tile clock slew at TT, worst register | 20.7 ps | 53.0 ps | at most 60 ps |
+| SLVT share, tile / top | 16.2% / 7.7% | 18.0% / 7.7% of 8,174 | at most 32% |
+| IR drop in the tile, 1x, VDD / VSS | 0.410% / 0.370% | 0.418% / 0.388% | 0.8% |
+| IR drop from the bumps, 1x, VDD / VSS | 0.731% / 0.660% | 0.651% / 0.539% | 1.6% |
+| bump to tile cell, 1.25x, worst instance | 1.05% / 1.04% | 0.81% / 0.77% | 3% |
+| throughput, grant, crossing | 990, 4 cycles, 1 cycle | 990, 4 cycles, 1 cycle | 980, 5, 1 |
+
+What each change gained, from `make power-estimate` on the tile's clock-tree
+database (`runs/clock-tree-1.1.rst`): the bank gates took the estimate from
+10.32 to 8.54 mW (clock network 4.49 to 2.68 mW); the entry gates driving
+their registers with no tree, without dummy loads, took it to 7.43 mW (clock
+1.63 mW), with 1,087 hold buffers down to 729; the BUFx12f root and the
+configuration gate left it at 7.59 mW (clock 1.62 mW), with 588 hold buffers
+at that stage. The ICGx6p67DC base gates, needed for slew, added 0.04 mW at
+sign-off (7.68 to 7.72 mW). At the top, the counters' gate took 0.11 mW off
+the top's registers and the BUFx12f root 0.19 mW off its clock network
+(estimates without port loads). Hold stayed above zero everywhere but fell
+below release 1.0.1's margin in the tile (+11.1 against +11.6 ps), at the
+top (+10.7 against +11.1 ps) and in flat timing (+3.1 ps against
++4.6 ps). Setup gained at both levels.
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit `b8e13b1` (tag `v1.0.1`). Both levels are signed off
+Release 1.0.1 is commit `b8e13b1`. Both levels are signed off
 with the release bars, `SIGNOFF PASS` at `abus_tile` (28 checks) and
 `abus_top` (30 checks), with power, and the IR drop at that power, counted
 over the workload's full-rate window; the project's eight own checks pass,
@@ -33,8 +147,7 @@ The release run, `release-1.0.1` (`runs/release-1.0.1.rst`), is
 clean clone of `b8e13b1` with an empty `build/` folder: `make signoff` with
 the release bars at both levels and the own checks (2 h 21 min), then
 `make handoff` (21 views written and read back; 4 min); 2 h 25 min in all,
-from 22:06 to 00:32 UTC. Every figure below is from `release-1.0.1` unless
-its row names another run.
+from 22:06 to 00:32 UTC.
 
 Release 1.0's power and IR figures were averages over the whole workload run
 (27.2 us), less than half of which is the full-rate broadcast that the
@@ -49,7 +162,7 @@ sign-off's instance powers over the window.
 
 ## Release 1.0
 
-Release 1.0 was commit `a5d02eb` (tag `v1.0`), run as `release-1.0`
+Release 1.0 was commit `a5d02eb`, run as `release-1.0`
 (`runs/release-1.0.rst`): `THREADS=5 make release` on a clean clone, 4 h 38
 min. Its layout and timing figures stand; its power and IR figures are
 replaced as above.
@@ -58,42 +171,42 @@ replaced as above.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS with the release bars | tile PASS (28 checks), top PASS (30 checks), power over the full-rate window | `release-1.0.1` |
-| own checks | all pass | 8 of 8 | `release-1.0.1` |
-| setup at SS, `func` (1.0 ns) | WNS 0 | tile +11.2 ps, top +104.3 ps; TNS 0 | `release-1.0.1` |
-| setup at SS, `shift` (10 ns) | WNS 0 | tile +7,660 ps, top +505 ps | `release-1.0.1` |
-| hold at FF, both modes | 0 | tile +11.6 ps, top +11.1 ps | `release-1.0.1` |
-| hold at FF, flat timing of the whole bus | 0 | +4.6 ps (`func`), +12.8 ps (`shift`) | `release-1.0.1` (`own-timing-flat`) |
-| `axi_clk` registers against their `core_clk` partners | levelled | -4.0 ps at SS, -4.5 ps at FF | `release-1.0.1`, top's final stage |
-| throughput | at least 980 beats per 1,000 cycles | 990 | bench `test=workload`, `release-1.0.1` |
-| uncontended grant | at most 5 cycles | 4 (own-tile write 9 cycles after the take) | bench `test=latency`, in `release-1.0.1`'s sign-off runs |
-| tile crossing | exactly 1 cycle | 1, every captured beat | bench, in `release-1.0.1`'s sign-off runs |
-| DRC violations | 0 | tile 0 (36 of 72 windows), top 0 (140 of 700) | `release-1.0.1` |
-| router violations | 0 | tile 0, top 0 | `release-1.0.1` |
-| die area | tile at most 6,803 um2, top at most 67,200 um2 | 6,802.4 um2, 67,174 um2 | signoff `goals`, `release-1.0.1` |
-| tile cells | 19,000 planned | 19,627 after synthesis, 23,032 routed | `release-1.0.1` |
-| top cells | 10,000 planned | 2,037 after synthesis, 8,554 routed (port, hold and clock buffers); see `doc/specification.rst` | `release-1.0.1` |
-| tile utilization | 52% | 51.2% of the L after placement (taps aside) | `release-1.0.1` (`own-floorplan-top`) |
-| channels between tiles | at most 10 um | 3.984 um | `release-1.0.1` (`own-floorplan-top`) |
-| SLVT share | at most 32% of cells | tile 16.2% of 23,032, top 7.7% of 8,554 | `release-1.0.1` |
-| power at SS, `test=workload`, full-rate window | | tile 10.44 mW; top 87.6 mW, 83.5 mW of it in the tiles | `release-1.0.1` |
-| static IR drop in the tile, 1x | 0.8% per rail | VDD 0.410%, VSS 0.370% | `release-1.0.1` |
-| static IR drop, bumps to tile pins, 1x | 1.6% per rail | VDD 0.731%, VSS 0.660% | `release-1.0.1` |
-| IR drop, bump to tile cell, 1.25x | 3% per rail | VDD 1.05%, VSS 1.04% (worst instance), at 1.25 times the windowed power | `release-1.0.1` (`own-ir`) |
-| grid after routing | not thinned | every grid shape unchanged at both levels | `release-1.0.1` (`own-grid`) |
-| hand-off views | built and read back | 21 views, both levels | `release-1.0.1` (`make handoff`) |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff `mutants`, `release-1.0.1` |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage`, `release-1.0.1` |
-| CI time | about 20 minutes | 12 min 4 s at `b8e13b1`, beside the release run | `release-1.0.1` |
+| sign-off, both levels | SIGNOFF PASS with the release bars | tile PASS (28 checks), top PASS (30 checks), power over the full-rate window | `release-1.1` |
+| own checks | all pass | 8 of 8 | `release-1.1` |
+| setup at SS, `func` (1.0 ns) | WNS 0 | tile +25.6 ps, top +115.1 ps; TNS 0 | `release-1.1` |
+| setup at SS, `shift` (10 ns) | WNS 0 | tile +7,668 ps, top +494 ps | `release-1.1` |
+| hold at FF, both modes | 0 | tile +11.1 ps, top +10.7 ps | `release-1.1` |
+| hold at FF, flat timing of the whole bus | 0 | +3.1 ps (`func`), +4.4 ps (`shift`) | `release-1.1` (`own-timing-flat`) |
+| `axi_clk` registers against their `core_clk` partners | levelled | -7.3 ps at SS, -4.8 ps at FF | `release-1.1`, top's final stage |
+| throughput | at least 980 beats per 1,000 cycles | 990 | bench `test=workload`, `release-1.1` |
+| uncontended grant | at most 5 cycles | 4 (own-tile write 9 cycles after the take) | bench `test=latency`, in `release-1.1`'s sign-off runs |
+| tile crossing | exactly 1 cycle | 1, every captured beat | bench, in `release-1.1`'s sign-off runs |
+| DRC violations | 0 | tile 0, top 0 | `release-1.1` |
+| router violations | 0 | tile 0, top 0 | `release-1.1` |
+| die area | tile at most 6,803 um2, top at most 67,200 um2 | 6,802.4 um2, 67,174 um2 | signoff `goals`, `release-1.1` |
+| tile cells | 19,000 planned | 19,510 after synthesis, 21,706 routed | `release-1.1` |
+| top cells | 10,000 planned | 2,019 after synthesis, 8,174 routed (port, hold and clock buffers); see `doc/specification.rst` | `release-1.1` |
+| tile utilization | 52% | 51.0% of the L after placement (taps aside) | `release-1.1` (`own-floorplan-top`) |
+| channels between tiles | at most 10 um | 3.984 um | `release-1.1` (`own-floorplan-top`) |
+| SLVT share | at most 32% of cells | tile 18.0% of 21,706, top 7.7% of 8,174 | `release-1.1` |
+| power at SS, `test=workload`, full-rate window | tile at most 9.5 mW, clock network 3.6 mW; top at most 80 mW | tile 7.72 mW, clock network 1.67 mW; top 65.4 mW, 61.7 mW of it in the tiles | `release-1.1` |
+| static IR drop in the tile, 1x | 0.8% per rail | VDD 0.418%, VSS 0.388% | `release-1.1` |
+| static IR drop, bumps to tile pins, 1x | 1.6% per rail | VDD 0.651%, VSS 0.539% | `release-1.1` |
+| IR drop, bump to tile cell, 1.25x | 3% per rail | VDD 0.81%, VSS 0.77% (worst instance), at 1.25 times the windowed power | `release-1.1` (`own-ir`) |
+| grid after routing | not thinned | every grid shape unchanged at both levels | `release-1.1` (`own-grid`) |
+| hand-off views | built and read back | 21 views, both levels | `release-1.1` (`make handoff`) |
+| mutants | 85% of 30, 70% of 20 in control | locked bench at the release: tile 28 of 30 and 18 of 20, top 29 of 30 and 18 of 20; with `tests/abus_config_tb.sv`: tile 30 and 20, top 30 and 19 | signoff `mutants`, `release-1.1` |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage`, `release-1.1` |
+| CI time | about 20 minutes | @@CITIME@@ | CI |
 
 The worst setup and hold paths of each level and mode are in `runs/paths/`.
 The drop maps of each rail, at the windowed workload power, are in
 `doc/images/` (`ir_top_VDD.png` and the others), and the bump map, strap
 stack, drop budget and bump-to-cell drop of every tile instance in
-`doc/power_grid.rst`. `runs/signoff.csv` holds the figures that
-`make-signoff-3` recorded, with `power_mw` as `window-1.0` recorded it; the
-release runs of `release-1.0.1` compared theirs with it and found them
-within every bar.
+`doc/power_grid.rst`. `runs/signoff.csv` holds the figures that the record
+run of `6b3198a` wrote; the release runs of `release-1.1` compared theirs
+with it and found them within every bar (the top's ECO of `cb0ccd3` moved
+its cell area, hold slack and power within them).
 
 ## Closed and open
 
@@ -107,27 +220,39 @@ databases (`runs/top-eco.rst`).
 
 Open, none of them a sign-off miss:
 
-- The tile's route stage takes 73 to 123 minutes at 5 threads for the same
-  result: 73 in `release-1.0.1`, 123 in `release-1.0`, with the router's CPU
-  time in the same ratio, so the machine's speed sets much of it
-  (`runs/release-1.0.1.rst`). Router passes 0 to 3 take most of it, spread
-  evenly over the die; the restitched chains added 13 minutes
-  (`runs/tile-route-time.rst`).
-- An ECO that reroutes any net costs nearly a full route (95 minutes for 187
-  hold buffers in the tile). The router's checker reads 320 (tile) and 68
-  (top) markers in each stored routed database, most of them on one net's own
-  shapes, which the route stage ended without; fill is not the cause, and
-  what is has not been found (`runs/tile-route-time.rst`). Vt swaps, which
-  touch no wire, avoid the router.
+- Hold margins fell in release 1.1, though every one stays above zero: the
+  tile keeps +11.1 ps (release 1.0.1: +11.6), the top +10.7 ps (+11.1) and
+  flat timing of the whole bus +3.1 ps (+4.6), on u_tile1's core inputs,
+  whose registers the top's tree clocks 14 ps after the spine's at FF. The
+  tiles' views read those inputs' hold about 13 ps better than flat timing
+  does, which the top's ECO covers with a 16 ps hold margin
+  (`runs/release-1.1.rst`).
+- The tile's base registers see 53.0 ps of clock slew at TT, against a limit
+  of 60 ps, behind ICGx6p67DC gates with no buffer.
+- At a release the locked testbench alone lets through two mutants in the
+  tile and one at the top (28 of 30, 18 of 20; 29 of 30, 18 of 20), above the
+  bars. `tests/abus_config_tb.sv` catches all but one outside a release: tile
+  6's `rvalid_q` with its reset value inverted, which raises `cfg_rvalid`
+  only while the register block is itself in reset. That it changes no
+  output was reasoned and simulated, not proved.
+- The top's 86 `core_clk` delay buffers (BUFx12f, 0.65 mW) form chains ahead
+  of the register tree and of each configuration bus gate; one chain shared
+  by the gates was not tried. The table entry gates stay SLVT, although they
+  never toggle in the window.
+- An ECO that reroutes any net costs nearly a full route: 95 minutes for 187
+  hold buffers in the tile of release 1.0.1, 18 minutes for the top's 180 in
+  release 1.1. Vt swaps, which touch no wire, avoid the router.
+- The router's checker read 320 (tile) and 68 (top) markers in each stored
+  routed database of release 1.0.1, most of them on one net's own shapes; it
+  was not run on release 1.1's (`runs/tile-route-time.rst`).
 - The `axi_clk` chain is sized on the clock stage's wire estimates (M7); the
   route stage does not level the two domains again.
-- Flat timing of the whole bus keeps 4.6 ps of hold at FF against 11.6 ps in
-  the tile alone, on a producer input of `u_tile2`.
-- `own-timing-flat` reports 2,797 drivers without parasitics: 2,766 dummy
-  clock loads (`clkload*`), 23 unread AXI inputs, and in each tile one
-  repeater (`wire3275`) that drives a net with no load (`RSZ-0104`).
-- In the top's GDS, 132 cells carry their shapes twice, once from the kit's
-  GDS and once from the tile's; the shapes coincide and DRC and LVS pass.
+- `own-timing-flat` reports 55 drivers without parasitics: 23 unread AXI
+  inputs and, in each tile, four nets with a single pin (`RSZ-0104`). The
+  dummy clock loads that made up most of release 1.0.1's 2,797 are gone.
+- In the top's GDS, 124 cells that both the kit's GDS and the tile's carry
+  have their shapes twice (132 in release 1.0.1); the shapes coincide and DRC
+  and LVS pass.
 - The comment in `flow/top/pdn.tcl` on where the M9 groups sit is 0.8 um off
   the drawn straps; `doc/power_grid.rst` gives the drawn positions.
 - `scripts/release.sh` and `scripts/signoff_all.sh` each define the same
@@ -135,7 +260,7 @@ Open, none of them a sign-off miss:
 - The workload's activity comes from a simulation without cell delays, so
   glitch power is not in the power or drop figures.
 - `own-ir` counts the layout's cells that sign-off's power table leaves out
-  (none in `release-1.0.1`) but does not fail on them; they would draw
+  (none in `release-1.1`) but does not fail on them; they would draw
   nothing (`runs/own-checks.rst`).
 
 ## Commands
@@ -149,6 +274,8 @@ Open, none of them a sign-off miss:
 | `make tile-place`, `make top-place` | a level through placement, each stage saving a database under `build/` |
 | `make tile-cts tile-route tile-eco tile-final`, `make top-cts top-route top-eco top-final` | the back end of each level, to GDS |
 | `make own-checks` | the project's own checks of what `signoff` does not measure (`runs/own-checks.rst`) |
+| `make clock-power` | sign-off's clock power of each level split by part of the clock network (`build/own/clock_power_*/clock_power.txt`, `runs/clock-power-1.0.1.rst`) |
+| `make power-estimate` | the power of both clock-tree databases at SS with the workload's activity, before routing (`runs/clock-tree-1.1.rst`) |
 | `make images` | the layout pictures in `doc/images/` |
 | `scripts/path_excerpts.sh` | the worst paths of each level and mode, from the sign-off reports, into `runs/paths/` |
 | `make model` | the protocol models (outside CI, about 6 minutes) |
@@ -172,11 +299,12 @@ every level. `make model` also needs Debian's `rumur`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; frozen at `84fed92` |
-| `tb/`, `model/` | the self-checking testbench and its reference model; `model/protocol/` holds the Murphi models |
+| `rtl/` | SystemVerilog RTL, one module per file; frozen at `84fed92`, changed after the freeze for clock power at `c3b6387` |
+| `tb/`, `model/` | the self-checking testbench and its reference model, both locked; `model/protocol/` holds the Murphi models |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages, by level |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `doc/` | specification, interface, design review, bump-to-grid plan, integration notes, hand-off views |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/`, `tests/cases/` | the project's own checks and their bad inputs |
+| `tests/abus_config_tb.sv` | a second testbench of the configuration path, run by the mutants and coverage checks (not at a release) |
