@@ -515,3 +515,14 @@ something has its own record in this folder.
      - 0
      - tile 3,442 (21,706 cells), top 830 (8,174 cells)
      - ``release-1.1``
+   * - ci-e41f911
+     - e41f911
+     - both
+     - CI: 8 of 8 steps passed, 12 min 59 s, on a clean clone with an empty HOME
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.1``

@@ -125,3 +125,11 @@ Not checked
 The route stage's router checker was not run on the stored databases, so the
 marker counts that the README gives for release 1.0.1 were not measured
 again. Glitch power stays outside the power and drop figures.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of e41f911 (the release plus its documents)
+with an empty HOME passed 8 of 8 in 12 min 59 s (06:20:39 to 06:33:38 UTC).
+Earlier, a clean clone of ac1ce95 passed 8 of 8 in 12 min 39 s, beside the
+record run.

@@ -40,10 +40,12 @@ set:
     make release
 
 `make release` refuses a checkout with changes, and writes its steps and
-times to `build/release/`. The testbench, reference model and limits of
-`b8e13b1` are the ones that sign-off's lock still holds, so release 1.0.1
-builds from its commit in this way, and its run record gives the figures it
-must reproduce. `THREADS` must stay at its default of 5.
+times to `build/release/`. `THREADS` must stay at its default of 5. The
+testbench, reference model and limits of `b8e13b1` are the ones that
+sign-off's lock still holds: a clean clone of `b8e13b1` passes `signoff lock`
+and the design check (checked beside `release-1.1`), so release 1.0.1 builds
+from its commit in this way, and `runs/release-1.0.1.rst` gives the figures
+it must reproduce. Its whole release run was not repeated.
 
 ## Release 1.1
 
@@ -197,7 +199,7 @@ replaced as above.
 | hand-off views | built and read back | 21 views, both levels | `release-1.1` (`make handoff`) |
 | mutants | 85% of 30, 70% of 20 in control | locked bench at the release: tile 28 of 30 and 18 of 20, top 29 of 30 and 18 of 20; with `tests/abus_config_tb.sv`: tile 30 and 20, top 30 and 19 | signoff `mutants`, `release-1.1` |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage`, `release-1.1` |
-| CI time | about 20 minutes | @@CITIME@@ | CI |
+| CI time | about 20 minutes | 12 min 59 s on a clean clone of `e41f911`, 8 of 8 | CI |
 
 The worst setup and hold paths of each level and mode are in `runs/paths/`.
 The drop maps of each rail, at the windowed workload power, are in
