@@ -266,12 +266,15 @@ on M7 estimates, routed
 
 The spine's acknowledgment counters sit behind a gate of their own
 (``u_counter_gate``), open while an acknowledgment, a grant or a release is on
-its way and in reset. With their 120 registers off the free tree, the tree
-builder left six arbiter registers on one leaf about 90 um across, with 82 ps
-of slew at their clock pins at SS. The clock-tree stage now gives the
-registers of such a leaf (over 65 ps) that lie more than 25 um from its driver
-a BUFx8 of their own, which brought the worst register clock pin to 41 ps at
-SS on the clock-tree database.
+its way and in reset. With their 120 registers off the free tree, a trial
+with release 1.0.1's tile views left six arbiter registers on one leaf about
+90 um across, with 82 ps of slew at their clock pins at SS. The clock-tree
+stage now gives the registers of such a leaf (over 65 ps) that lie more than
+25 um from its driver a BUFx8 of their own, which brought that trial's worst
+register clock pin to 41 ps at SS. With release 1.1's own tile views no leaf
+reaches 65 ps, so in ``release-1.1`` the step adds nothing; the worst
+register clock pin there is at 49.3 ps at SS after routing (the top's final
+stage).
 
 Floorplan
 ---------

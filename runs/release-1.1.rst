@@ -29,6 +29,29 @@ An earlier release run, started at 04:19 on 72bb4bd, was stopped during the
 tile's route, once the record run's own checks showed the flat hold miss that
 cb0ccd3 mends.
 
+The record run's flat hold miss
+-------------------------------
+
+The record run of 6b3198a passed sign-off at both levels, but
+``own-timing-flat`` missed hold at FF in ``func`` by 3.6 ps::
+
+   flat: func FF hold worst slack -3.6 ps
+   flat: func FF hold worst path core1_prod_data[35] to u_tile1/u_queue.input_beat_q[35]$_DFF_P_/D
+
+All 55 endpoints under +4 ps were ``u_tile1``'s queue input registers. The
+top's final stage put ``u_tile1``'s registers 14.4 ps after the spine's at FF,
+the latest of the eight tiles (release 1.0.1's latest was +11.0 ps), and the
+top, timed through the tiles' views, read +9.3 ps at
+``u_tile1/prod_data[35]`` where flat timing read -3.6 ps. ``u_tile1``'s
+clock passes two delay buffers ahead of its leaf, ``u_tile0``'s one: the tree
+builder clusters the tiles' clock pins with the spine's gates
+(``-macro_clustering_size 2``) and delays a leaf for the gate on it, the tile
+with it. The views count 182 endpoints under 16 ps, 171 of them on
+``u_tile1``. cb0ccd3 raises the top ECO's hold margin from 5 to 16 ps, which
+added 180 hold buffers (364 nets rerouted in 18 minutes) and took flat hold
+to +3.1 ps on the record run's routed top. Keeping the tiles off the gates'
+delayed leaves would mend the cause; that was not tried.
+
 Steps
 -----
 

@@ -228,7 +228,10 @@ Open, none of them a sign-off miss:
   whose registers the top's tree clocks 14 ps after the spine's at FF. The
   tiles' views read those inputs' hold about 13 ps better than flat timing
   does, which the top's ECO covers with a 16 ps hold margin
-  (`runs/release-1.1.rst`).
+  (`runs/release-1.1.rst`). The margin answers the symptom: `u_tile1` is late
+  because the tree builder clusters tile clock pins with the spine's gates
+  and delays the shared leaf for the gate. Keeping the tiles off those leaves
+  was not tried.
 - The tile's base registers see 53.0 ps of clock slew at TT, against a limit
   of 60 ps, behind ICGx6p67DC gates with no buffer.
 - At a release the locked testbench alone lets through two mutants in the
