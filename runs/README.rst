@@ -526,3 +526,14 @@ something has its own record in this folder.
      - \-
      - \-
      - ``release-1.1``
+   * - top-clock-1.1
+     - a7ff2de
+     - top
+     - measurement on ``release-1.1``'s routed top: tile pins spread 27.2 ps at FF, tiles' registers 14 ps before the spine's, views read core-input hold 19.3 ps better than flat timing
+     - \-
+     - \-
+     - +3.1 (flat)
+     - \-
+     - \-
+     - \-
+     - ``top-clock-1.1``
