@@ -103,6 +103,10 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n is asynchronous to axi_clk and enters its own two-stage
-# synchronizer. Its wire is bounded to one axi_clk period.
+# synchronizer. It also clears the AXI bridge's ready and response valid
+# registers directly, so that they are low from the first edge that samples
+# it low. Its rise reaches those registers while the synchronizer's stages
+# still hold them clear, so the bound matters there only for its fall. Every
+# path from it is bounded to one axi_clk period.
 set_max_delay -ignore_clock_latency 2000 -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -204,11 +204,15 @@ document ("Core reset alone", "AXI reset alone" and "Test mode").
        answers every access it has taken with SLVERR.
    * - ``axi_rst_n``
      - The AXI4-Lite bridge alone, through a two-stage synchronizer on
-       ``axi_clk``.
-     - The ready signals are low and owed responses are dropped. An access
-       taken before the reset is still carried out, and after the reset the
-       ready signals wait until it has finished. The ring and the tables are
-       not affected.
+       ``axi_clk``. The bridge's ready and response valid registers also clear
+       while the pin or either synchronizer stage is low.
+     - The ready signals, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from
+       the first ``axi_clk`` edge that samples ``axi_rst_n`` low until the
+       bridge leaves reset, two edges after the first edge that samples it
+       high. Owed responses are dropped. A write whose AW and W were both
+       taken before that first edge is still carried out, and after the reset
+       the ready signals wait until the core side has finished it. The ring
+       and the tables are not affected.
 
 Either reset can be given alone at any time. A core reset is a reset of the
 NPU's whole core domain, so the cores' producers and the sequencer must be
@@ -221,7 +225,9 @@ and releases them together.
 ``test_mode`` is for scan test only and must be held low in functional
 operation. When high, it feeds ``rst_n`` and ``axi_rst_n`` past their
 synchronizers, so that the tester controls the resets directly and each takes
-effect two cycles of its clock sooner.
+effect two cycles of its clock sooner. The AXI ready and response valid
+signals are low from the first edge that samples ``axi_rst_n`` low in either
+mode.
 
 Port budgets
 ------------
@@ -255,8 +261,10 @@ nothing, so a quarter period keeps them constrained. Chain 9 holds the
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with
 4 fF. The reset pins have no clock. Each is held to one period of its own
-clock up to its synchronizer (``set_max_delay -ignore_clock_latency`` of
-1,000 ps from ``rst_n`` and 2,000 ps from ``axi_rst_n``), with no hold check.
+clock on every path (``set_max_delay -ignore_clock_latency`` of 1,000 ps
+from ``rst_n`` and 2,000 ps from ``axi_rst_n``), with no hold check. These
+paths end at the synchronizers' first stages, and for ``axi_rst_n`` also at
+the AXI block's ready and response valid registers, which it clears.
 ``scan_en`` and ``test_mode`` are constants in each mode (low in ``func``,
 high in ``shift``) and are not timed as signals.
 

@@ -176,9 +176,11 @@ A beat is taken at the edge that ends a cycle in which ``prod_valid`` and
 cycle in which the tile is in reset. From the first cycle after the reset
 ends, a tile with an empty queue has ``prod_ready`` high, and a producer that
 holds ``prod_valid`` high is taken at one beat per cycle for as long as the tile
-injects. The tile holds at least four beats that it has taken and not yet
-injected. A slice ends with the beat marked ``last``. A one-beat slice is a
-beat with ``last`` set.
+injects. The tile holds up to four beats that it has taken and not yet
+injected, and outside reset ``prod_ready`` is low only while it holds four. A
+beat taken at edge e is in the ring register in cycle e + 2 at the earliest. A
+slice ends with the beat marked ``last``. A one-beat slice is a beat with
+``last`` set.
 
 Request, grant and injection
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -272,16 +274,24 @@ acknowledgments in one cycle, for one producer or several, are all counted.
 Layer end
 ^^^^^^^^^
 
-``seq_layer_end`` is a one-cycle pulse. The sequencer sends it only after every
-core has seen ``prod_release`` for its last slice of the layer, and starts no
-core on the next layer before ``seq_swap_done``. On the pulse the spine stops
-granting, waits until every slice granted before the pulse has been released,
-puts a swap on the configuration bus as soon as the bus is free, and pulses
-``seq_swap_done`` once the swap has taken effect in all eight tiles. Then
-granting resumes. Requests that arrive during this time wait, and are granted
-afterwards in round-robin order. With nothing outstanding and the bus free, a
-pulse in cycle L gives the swap on the tile ports in cycle L + 3 and
-``seq_swap_done`` in cycle L + 5.
+``seq_layer_end`` is a one-cycle pulse, in cycle L below. The sequencer sends
+it only after every core has seen ``prod_release`` for its last slice of the
+layer, and starts no core on the next layer before ``seq_swap_done``. On the
+pulse the spine stops granting, waits until every slice granted before the
+pulse has been released, puts a swap on the configuration bus as soon as the
+bus is free, and pulses ``seq_swap_done`` once the swap has taken effect in
+all eight tiles. Then granting resumes. Requests that arrive during this time
+wait, and are granted afterwards in round-robin order.
+
+A tenure chosen at edge L + 1 (``arb_grant`` in cycle L + 2) still counts as
+granted before the pulse, and the swap waits for its release. With nothing
+outstanding and the bus free, the swap is on the tile ports in cycle L + 3 and
+``seq_swap_done`` in cycle L + 5. Otherwise ``seq_swap_done`` is in cycle
+L + 5 or two cycles after the last ``prod_release`` that the swap waits for,
+whichever is later, and up to one cycle later when a table access is on the
+configuration bus. With ``seq_swap_done`` in cycle D, the first waiting request
+in round-robin order is chosen at edge D + 3, so its ``arb_grant`` is in cycle
+D + 4.
 
 A ``seq_layer_end`` high in any cycle from the one after an accepted pulse up
 to and including the cycle of ``seq_swap_done`` sets ``ERROR.LAYER_END`` and
@@ -302,44 +312,60 @@ lost without release, the masks are cleared, and the layer restarts after the
 tables are loaded again. Tables become active only through a swap, so after
 power-up and after every core reset, software loads the shadow bank and the
 sequencer sends one ``seq_layer_end`` with no traffic on the bus before the
-first layer. While the core domain is in reset, every
-``prod_ready`` is low, no ``prod_release``, ``bank_we`` or ``seq_swap_done``
-is given, and the AXI4-Lite block accepts no access. An access that the AXI
-block accepted before the reset and has not answered gets SLVERR. A producer
-beat or an AXI access offered in the first cycle after the reset is taken
-normally. A write that gets SLVERR because of a core reset is dropped and does
-not reach the tables after the reset.
+first layer. While the core domain is in reset, every ``prod_ready`` is low,
+no ``prod_release``, ``bank_we`` or ``seq_swap_done`` is given, and the
+AXI4-Lite block accepts no access. An access that the AXI block accepted
+before the reset and has not answered gets SLVERR. This includes a write with
+one channel taken before the reset and the other after it. A write that gets
+SLVERR because of a core reset is dropped and does not reach the tables after
+the reset.
+
+A producer beat offered in the first cycle after the reset is taken at the end
+of that cycle. So is an AXI access offered in the first ``axi_clk`` cycle after
+the reset, unless the AXI block still owes a response. A ``seq_layer_end`` in a
+cycle in which the core domain is in reset is ignored, and one in the first
+cycle after it is taken.
 
 AXI reset alone
 ^^^^^^^^^^^^^^^
 
 Below, edge R is the first rising edge of ``axi_clk`` at which ``axi_rst_n``
-is low. As AXI requires, the master holds ``s_axi_awvalid``, ``s_axi_wvalid``
+is low, and edge H the first one after it at which ``axi_rst_n`` is high
+again. As AXI requires, the master holds ``s_axi_awvalid``, ``s_axi_wvalid``
 and ``s_axi_arvalid`` low while ``axi_rst_n`` is low, so every handshake of an
 access in flight completes at edge R - 1 or earlier.
 
 ``axi_rst_n`` is sampled by a two-stage synchronizer on ``axi_clk``, so the
-AXI block enters reset at edge R + 2 and leaves it two edges after the first
-edge at which ``axi_rst_n`` is high again. Its ready and response valid
-signals can still be high in the two ``axi_clk`` cycles that start at edges R
-and R + 1. A master in reset ignores them, and a response given there is not
-given again. In reset the AXI block holds its ready signals low, and every
-response that the master has not taken when ``axi_rst_n`` falls is dropped.
+AXI block is in reset from edge R + 2 and leaves it at edge H + 2. Its ready
+signals, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from edge R until the
+block leaves reset, so no handshake completes in that time. A response that
+the master has not taken by edge R is dropped, and so is one that the core
+side gives later for an access taken before the reset.
+
+For example, when the block is idle and edge R is the only edge that samples
+``axi_rst_n`` low (H = R + 1), the block is in reset only in the cycle that
+starts at edge R + 2, and the five signals are low in the cycles that start at
+edges R, R + 1 and R + 2. A read that the master offers just after edge R + 1 is taken at edge
+R + 4 and answered normally.
 
 Every write whose AW and W have both been taken is carried out in the core
 domain, including one taken at edge R - 1. A write with only one of its
 channels taken is dropped and changes nothing. A read has no effect in the
 core domain, so only its response is lost. After the reset ends, the ready
 signals stay low until the core side has finished the access in flight, and
-then rise. The core domain, the ring and the tables are not affected.
+then rise. With nothing in flight they are high from the first edge at which
+the block is out of reset. The core domain, the ring and the tables are not
+affected. When a core reset comes at the same time, a write whose AW and W
+have both been taken may be carried out or dropped.
 
 Test mode
 ^^^^^^^^^
 
 ``test_mode`` is for scan test. It feeds ``rst_n`` and ``axi_rst_n`` past
-their synchronizers, so each reset takes effect two cycles of its clock
-sooner. The AXI block then enters reset at edge R itself and leaves it at the
-first edge at which ``axi_rst_n`` is high.
+their synchronizers, so the logic behind each enters and leaves reset two
+cycles of its clock sooner. The AXI block is then in reset from edge R itself
+and leaves it at edge H. Its ready and response valid signals are low from
+edge R, as in functional operation.
 
 The bridge passes a write on to the core domain at the ``axi_clk`` edge after
 its later handshake. With ``test_mode`` high that edge can fall in the reset,
@@ -349,18 +375,17 @@ so a write in flight across an AXI reset has one of these outcomes:
 write (later of its AW and W taken)    effect in the core domain              response
 =====================================  =====================================  ========================
 at edge R - 2 or earlier               carried out                            dropped unless taken
-                                                                              before ``axi_rst_n``
-                                                                              falls
+                                                                              by edge R
 at edge R - 1                          dropped: no register or table changes  none
 only one of AW and W taken             dropped                                none
 =====================================  =====================================  ========================
 
 For the write taken at edge R - 1 the master has seen both handshakes, and
-gets no response for it. The ready signals are low from edge R, and rise at
-the first edge at which ``axi_rst_n`` is high once the core side has finished
-any access that it took before the reset. Software cannot tell a dropped write
-from one whose response was dropped, so after an AXI reset in test mode it
-writes again every table entry or ``ERROR`` bit whose write was not answered.
+gets no response for it. The ready signals rise at edge H once the core side
+has finished any access that it took before the reset. Software cannot tell a
+dropped write from one whose response was dropped, so after an AXI reset in
+test mode it writes again every table entry or ``ERROR`` bit whose write was
+not answered.
 
 AXI4-Lite register block
 ------------------------
@@ -369,13 +394,16 @@ The block answers one access at a time. When a write (AW and W) and a read
 are offered in the same cycle, the write is carried out first, so a read of
 the same address returns the new value. Otherwise accesses are carried out in
 the order they were taken, and a write whose AW and W are taken on different
-edges stands in that order from its first handshake. Every access is answered, with OKAY or
-SLVERR; a SLVERR write changes nothing and a SLVERR read returns 0. An access
-gets SLVERR when its address is not listed below, when it writes a read-only
-register, when a write's ``WSTRB`` is not ``4'b1111``, when its table group is
-``GROUPS`` or more, or when the core domain is reset before it is answered.
-Bits 1:0 of the address are ignored. An access is answered within 40 cycles of
-``clk`` after it has been taken, when the response channel is ready.
+edges stands in that order from its first handshake. A read taken on the same
+edge as the first of such a write's two handshakes is carried out before that
+write. Every access is answered, with OKAY or SLVERR; a SLVERR write changes
+nothing and a SLVERR read returns 0. An access gets SLVERR when its address is
+not listed below, when it writes a read-only register, when a write's
+``WSTRB`` is not ``4'b1111``, when its table group is ``GROUPS`` or more, or
+when the core domain is reset before it is answered. Bits 1:0 of the address
+are ignored. An access is answered within 40 cycles of
+``clk`` after it has been taken (a write at the later of its AW and W
+handshakes), when the response channel is ready.
 
 ==========  ===============  ====  =========================================================
 address     register         type  fields
@@ -397,7 +425,9 @@ group*4
 
 ``STATUS`` and ``ERROR`` belong to the core domain: a core reset clears
 them and an AXI reset leaves them. Writing a 1 to a bit of ``ERROR`` clears it. A bit set by hardware in the
-same cycle stays set. ``seq_error`` is high while either bit is set.
+same cycle stays set. ``seq_error`` is high while either bit is set. A beat
+with a tag of ``GROUPS`` or more that is injected in cycle T sets
+``TAG_RANGE`` and ``seq_error`` in cycle T + 3.
 
 A table write lands in the shadow bank, whatever the traffic on the ring. A
 write that is answered before ``seq_layer_end`` lands in the bank that the
@@ -405,7 +435,9 @@ swap makes active. A write taken after ``seq_swap_done`` lands in the new
 shadow bank. For a write answered after ``seq_layer_end`` and taken before
 ``seq_swap_done``, the bank is either, depending on whether it reaches the
 configuration bus before or after the swap, and never both; software must not
-write tables then. A read of a base that was never written returns an
+write tables then. ``STATUS.ACTIVE_BANK`` flips in the cycle of
+``seq_swap_done``, so software that has seen it flip can write the next
+layer's tables. A read of a base that was never written returns an
 undefined value.
 
 Outcomes when requests meet
@@ -416,6 +448,8 @@ case                                       outcome
 =========================================  =============================================================
 AXI write and read on one address, taken   write first; the read returns the written value
 in the same cycle
+AXI read and one channel of a write,       read first
+taken on the same edge
 table write against ``cfg_swap``           decided by bus order, as above; never lost, never in both banks
 several ``arb_req`` in one cycle           one grant at a time, round robin in ring order
 several acknowledgments in one cycle       all counted, for one producer or several
@@ -428,6 +462,8 @@ several acknowledgments in one cycle       all counted, for one producer or seve
                                            its response is dropped
 ``axi_rst_n`` with ``test_mode`` high      a write taken at the last ``axi_clk`` edge before the reset is
 against a write                            dropped, with no response; earlier writes are carried out
-producer beat or AXI access in the first   taken
-cycle after a reset
+``rst_n`` and ``axi_rst_n`` together       a write whose AW and W were taken is carried out or dropped
+against a write
+producer beat or AXI access in the first   taken in that cycle, unless an AXI access from before the
+cycle after a reset                        reset is still open
 =========================================  =============================================================

@@ -192,9 +192,19 @@ logic is in reset, and do not rise before that logic has left reset. The
 stretch makes even a one-cycle ``rst_n`` pulse last two ``axi_clk`` edges at
 the bridge, so a short core reset cannot leave an access unanswered.
 
-The AXI reset has its own two-stage synchronizer on ``axi_clk``. A clock gate
-would block a synchronous reset, so the clock-gate wrapper ORs the reset into
-its enable.
+The AXI reset has its own two-stage synchronizer on ``axi_clk``, whose output
+resets the bridge. The bridge's five handshake registers (``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``)
+also clear in every cycle that starts at an edge at which the pin, the first
+stage or the output is low (``rst_n_any`` of ``abus_reset_sync``, the pin
+alone in test mode). They are therefore low from the first edge that samples
+the pin low, as AXI asks of a slave in reset, while the rest of the bridge
+carries on for two more edges. Otherwise a reset that only one edge samples
+would let the master, already out of reset, complete a handshake that the
+bridge's own reset then clears, and the access would never be answered. Their
+release is the output's, since both stages are still low behind a pin that
+has just risen. A clock gate would block a synchronous reset, so the
+clock-gate wrapper ORs the reset into its enable.
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
 (both high, both clocks at 100 MHz). Every flip-flop but the synchronizers' is

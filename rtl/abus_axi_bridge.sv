@@ -6,6 +6,9 @@
 module abus_axi_bridge (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  // low from the first edge that samples the AXI reset pin low until
+  // axi_rst_n releases (abus_reset_sync's rst_n_any)
+  input  logic        axi_rst_n_any,
   input  logic        scan_en,
 
   // AXI4-Lite slave
@@ -127,7 +130,11 @@ module abus_axi_bridge (
   assign recovering_next = recovering && core_busy;
 
   // One access at a time. A read is taken only with no write half taken.
-  assign accept = !core_in_reset && !recovering_next && !request_next && !bvalid_next && !rvalid_next && !ar_held_next;
+  // The ready and response valid outputs are low in every cycle that starts at
+  // an edge that samples the reset pin low, and stay low until axi_rst_n has
+  // released, so that no handshake completes that our reset then discards.
+  // The rest of the bridge takes its reset from axi_rst_n alone.
+  assign accept = axi_rst_n_any && !core_in_reset && !recovering_next && !request_next && !bvalid_next && !rvalid_next && !ar_held_next;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -158,8 +165,8 @@ module abus_axi_bridge (
       s_axi_awready <= accept && !aw_held_next;
       s_axi_wready <= accept && !w_held_next;
       s_axi_arready <= accept && !aw_held_next && !w_held_next;
-      s_axi_bvalid <= bvalid_next;
-      s_axi_rvalid <= rvalid_next;
+      s_axi_bvalid <= axi_rst_n_any && bvalid_next;
+      s_axi_rvalid <= axi_rst_n_any && rvalid_next;
     end
   end
 

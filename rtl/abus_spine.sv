@@ -6,6 +6,7 @@ module abus_spine
   input  logic                                axi_clk,
   input  logic                                core_rst_n_sync,
   input  logic                                axi_rst_n_sync,
+  input  logic                                axi_rst_n_any,
   input  logic                                scan_en,
 
   // tiles
@@ -173,6 +174,7 @@ module abus_spine
   abus_axi_bridge u_axi_bridge (
     .axi_clk            (axi_clk),
     .axi_rst_n          (axi_rst_n_sync),
+    .axi_rst_n_any      (axi_rst_n_any),
     .scan_en            (scan_en),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),

@@ -136,19 +136,22 @@ module abus_top
   // reset synchronizers
   logic core_rst_n_sync;
   logic axi_rst_n_sync;
+  logic axi_rst_n_any;
 
   abus_reset_sync u_core_reset_sync (
     .clk        (clk),
     .rst_n_pin  (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n_sync)
+    .rst_n_sync (core_rst_n_sync),
+    .rst_n_any  ()
   );
 
   abus_reset_sync u_axi_reset_sync (
     .clk        (axi_clk),
     .rst_n_pin  (axi_rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (axi_rst_n_sync)
+    .rst_n_sync (axi_rst_n_sync),
+    .rst_n_any  (axi_rst_n_any)
   );
 
   // spine
@@ -173,6 +176,7 @@ module abus_top
     .axi_clk         (axi_clk),
     .core_rst_n_sync (core_rst_n_sync),
     .axi_rst_n_sync  (axi_rst_n_sync),
+    .axi_rst_n_any   (axi_rst_n_any),
     .scan_en         (scan_en),
     .tile_rst_n      (tile_rst_n),
     .arb_req         (arb_req),

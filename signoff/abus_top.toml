@@ -64,7 +64,7 @@ reason = "the core reset pin enters a two-stage synchronizer on clk"
 scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
-reason = "the AXI reset pin enters a two-stage synchronizer on axi_clk"
+reason = "the AXI reset pin enters a two-stage synchronizer on axi_clk; it also clears the bridge's five ready and response valid registers, whose next state it gates with both stages, so its rise reaches them only while the stages hold them clear"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -104,3 +104,9 @@ top = "abus_config_tb"
 files = ["tests/abus_config_tb.sv"]
 plusargs = ["+tile=0 +seed=1", "+tile=1 +seed=2", "+tile=2 +seed=3", "+tile=3 +seed=4",
   "+tile=4 +seed=5", "+tile=5 +seed=6", "+tile=6 +seed=7", "+tile=7 +seed=8"]
+
+# AXI resets of one edge and more, with held responses and accesses at the first edge after
+[[extra_bench]]
+top = "abus_axi_reset_tb"
+files = ["tests/abus_axi_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
