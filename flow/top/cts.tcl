@@ -52,6 +52,9 @@ proc clock_buffer { name args } {
 # The builder's own repair buffers between the port and its root go, and the
 # trunk is laid along the spine in four equal steps to the split at the die's
 # centre. Each insert lands next to the port, so the split goes in first.
+# The trunk runs 3 um north of the branch's line. On that line it took the M6
+# tracks beside the branch's west half, whose wire then went round on M4 and
+# M5 and reached the west tiles 11 ps after the east ones.
 set clock_port [$block findBTerm clk]
 set spine_root [$block findInst clkbuf_0_clk]
 set repair_buffers {}
@@ -72,11 +75,12 @@ set centre_x [expr { ([$die xMin] + [$die xMax]) / 2.0 / $dbu }]
 set pin_ys [lsort -unique -real [lmap iterm $tile_pins {
   expr { [[$iterm getBBox] yMin] / double($dbu) } }]]
 set spine_y [expr { ([lindex $pin_ys 0] + [lindex $pin_ys end]) / 2.0 }]
+set trunk_y [expr { $spine_y + 3.0 }]
 set trunk_steps 4
 for { set step $trunk_steps } { $step > 0 } { incr step -1 } {
   set index [expr { $step - 1 }]
   clock_buffer clock_trunk_$index -buffer_cell BUFx12f_ASAP7_75t_SL -net [[$clock_port getNet] getName] \
-    -location [list [expr { $centre_x * $step / $trunk_steps }] $spine_y]
+    -location [list [expr { $centre_x * $step / $trunk_steps }] $trunk_y]
 }
 set split_net [[[$block findInst clock_trunk_[expr { $trunk_steps - 1 }]] findITerm Y] getNet]
 

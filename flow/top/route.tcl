@@ -1,6 +1,7 @@
 # abus_top routing: global route and repair, fill, detailed route
 set stage_input build/top/6_cts.odb
 source flow/top/corners.tcl
+source flow/top/balance.tcl
 file mkdir build/top/reports
 
 # M8 and M9 carry power only.
@@ -15,6 +16,7 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file build/to
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tile_balance
 
 # Repair on global-route parasitics
 # Extracted wires read up to 16 ps worse for hold at FF, and slews up to 29%
