@@ -203,7 +203,13 @@ carries on for two more edges. Otherwise a reset that only one edge samples
 would let the master, already out of reset, complete a handshake that the
 bridge's own reset then clears, and the access would never be answered. Their
 release is the output's, since both stages are still low behind a pin that
-has just risen. A clock gate would block a synchronous reset, so the
+has just risen. Because the first stage feeds these registers as well as
+the second stage, which the reset scheme of sign-off's crossing check does not
+allow, that check takes ``axi_rst_n`` on its written reason (scheme
+``other`` in ``signoff/abus_top.toml``) and does not verify its structure;
+``tests/abus_axi_reset_tb.sv`` checks the outcomes in simulation. The core
+reset's synchronizer is verified as a reset scheme. A clock gate would block a
+synchronous reset, so the
 clock-gate wrapper ORs the reset into its enable.
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``

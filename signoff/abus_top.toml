@@ -60,11 +60,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset pin enters a two-stage synchronizer on clk"
 
+# The AXI reset's first synchronizer stage also gates the bridge's outputs,
+# which the reset scheme's structure forbids, so the crossing is taken on its
+# reason; tests/abus_axi_reset_tb.sv checks the outcomes.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["axi_rst_n"]
 modes = ["func"]
-reason = "the AXI reset pin enters a two-stage synchronizer on axi_clk; it also clears the bridge's five ready and response valid registers, whose next state it gates with both stages, so its rise reaches them only while the stages hold them clear"
+reason = "the AXI reset pin enters a two-stage synchronizer on axi_clk whose output resets the bridge; the pin, the first stage and the output together clear the next state of the bridge's five ready and response valid registers, so these are low from the first edge that samples the pin low; a fall of the pin near an edge can leave them unsettled in the cycle of that edge, at which the master samples the same reset, and a rise of the pin or of the first stage reaches them only while the synchronizer's output still holds them clear, so no unsettled value passes into them at the release"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
