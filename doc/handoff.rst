@@ -25,7 +25,7 @@ Each level's folder holds the files below, named after the level
 file                  content
 ====================  ==========================================================================
 ``.gds``              the flow's GDS; the top's already contains the tile's cell and its cells
-``.lef``              abstract: pins, supply pins, every used layer obstructed over the outline
+``.lef``              abstract: pins, supply pins, obstructions (below)
 ``_SS.lib`` ...       timing model at SS, TT and FF, one corner per session
 ``.v``                final netlist without fill, tap and decap cells (the flow's ``6_final.v``)
 ``_physical.v``       final netlist with fill, tap and decap cells and the supply connections
@@ -41,7 +41,12 @@ LEF
 The abstract comes from ``write_abstract_lef -bloat_occupied_layers``, so
 every layer that the level uses is one obstruction over the whole outline.
 For the tile this covers the notch (29.16 x 19.98 um at the north-east
-corner) on M1 to M6. The tool gives a supply pin wherever a rail or strap
+corner) on M1 to M6. The top leaves its eight notch keep-outs open on M1 to
+M7, where the cores' banks are placed and routed (placement table of the
+integration notes). On those layers its obstruction is the outline less the
+keep-outs, written as rectangles. The keep-outs are the boxes that the
+floorplan obstructs on each of M1 to M7, and M8 and M9 stay obstructed over
+the whole outline. The tool gives a supply pin wherever a rail or strap
 touches the outline, which is no place to connect, so the supply pins are
 written again:
 
@@ -125,13 +130,18 @@ unread inputs) has no wire to extract and is counted apart. The constraints
 must read without a warning. The LEF must hold the level as a block, with
 the netlist's ports as its signal pins and its supply pins only on the
 supply layer. The tile's obstructions must cover the notch on every routing
-layer, and each bump of the map must have exactly one supply port inside its
+layer. No obstruction of the top on M1 to M7 may reach into one of its eight
+keep-outs, and the rest of the outline must be covered on each of those
+layers. Each bump of the map must have exactly one supply port inside its
 landing. Each Liberty file must hold the cell with the netlist's ports.
+``make handoff-readback-closed`` gives the read-back the top's LEF with M1
+to M7 obstructed over the whole outline, and expects it to fail.
 
 KLayout opens both GDS files and compares every cell of the tile's hierarchy
-in the top's GDS with the tile's GDS. In the top's GDS the standard cells and
-the common vias carry their shapes twice, once from the kit's GDS and once
-from the tile's. The read-back accepts that when the geometry is the same.
+in the top's GDS with the tile's GDS. A cell whose shapes all stand twice
+fails the read-back. ``make gds-readback-doubled`` merges a top as
+``def2stream.py`` does, with the standard cells and common vias from both the
+kit's GDS and the tile's, and expects the read-back to fail on it.
 
 Manifest
 --------

@@ -45,7 +45,9 @@ columns 10 um.
 Each keep-out is the notch of its tile together with the strip in front of it,
 down to the die edge. It holds no cell, no row and no signal wire on M1 to M7.
 The M8 and M9 straps of the bus's grid cross it, so whatever is placed in a
-notch (the core's banks) can use M1 to M7 there.
+notch (the core's banks) can use M1 to M7 there. The top's hand-off abstract
+leaves every keep-out open on M1 to M7 and obstructs the rest of the outline
+(``doc/handoff.rst``).
 
 Pins
 ^^^^

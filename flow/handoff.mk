@@ -22,6 +22,11 @@ HANDOFF_TILE_COUNT := 8
 HANDOFF_TILE_SUPPLY_LAYER := M6
 HANDOFF_TOP_SUPPLY_LAYER := M9
 
+# The top's notch keep-outs hold no wire on M1 to M7 (flow/top/floorplan.tcl),
+# and its abstract leaves them open there.
+HANDOFF_TOP_KEEP_OUT_LAYERS := M1 M2 M3 M4 M5 M6 M7
+HANDOFF_TOP_KEEP_OUTS := $(HANDOFF_WORK)/abus_top_keep_outs.csv
+
 HANDOFF_TILE_DB := $(HANDOFF_TILE_BUILD)/6_final.odb
 HANDOFF_TILE_SPEF := $(HANDOFF_TILE_BUILD)/6_final.spef
 HANDOFF_TOP_DB := $(HANDOFF_TOP_BUILD)/6_final.odb
@@ -82,7 +87,7 @@ $(HANDOFF_TOP)/abus_top.spef: $(HANDOFF_TOP_SPEF)
 $(HANDOFF_TILE)/abus_tile.lef $(HANDOFF_TILE)/abus_tile_physical.v &: $(HANDOFF_TILE_DB) scripts/handoff/abstract.tcl
 	$(HANDOFF_START)
 	HANDOFF_DB=$(HANDOFF_TILE_DB) HANDOFF_OUT=$(HANDOFF_TILE) HANDOFF_WORK=$(HANDOFF_WORK) \
-	  HANDOFF_SUPPLY_LAYER=$(HANDOFF_TILE_SUPPLY_LAYER) HANDOFF_BUMPS= \
+	  HANDOFF_SUPPLY_LAYER=$(HANDOFF_TILE_SUPPLY_LAYER) HANDOFF_BUMPS= HANDOFF_KEEP_OUT_LAYERS= \
 	  $(call HANDOFF_SESSION,abstract,abus_tile_abstract,$(HANDOFF_TILE)/abus_tile.lef $(HANDOFF_TILE)/abus_tile_physical.v)
 	grep '^abstract:' $(HANDOFF_LOGS)/abus_tile_abstract.log
 
@@ -91,6 +96,7 @@ $(HANDOFF_TOP)/abus_top.lef $(HANDOFF_TOP)/abus_top_physical.v $(HANDOFF_TOP)/ab
 	$(HANDOFF_START)
 	HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_OUT=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK) \
 	  HANDOFF_SUPPLY_LAYER=$(HANDOFF_TOP_SUPPLY_LAYER) HANDOFF_BUMPS=flow/top/bumps.tcl \
+	  HANDOFF_KEEP_OUT_LAYERS='$(HANDOFF_TOP_KEEP_OUT_LAYERS)' \
 	  $(call HANDOFF_SESSION,abstract,abus_top_abstract,$(HANDOFF_TOP)/abus_top.lef $(HANDOFF_TOP)/abus_top_physical.v \
 	  $(HANDOFF_TOP)/abus_top_bumps.csv)
 	grep '^abstract:' $(HANDOFF_LOGS)/abus_top_abstract.log
@@ -146,6 +152,7 @@ $(HANDOFF_LOGS)/abus_tile.readback: $(HANDOFF_TILE_VIEWS) scripts/handoff/readba
 	  $(call HANDOFF_SESSION,readback_netlist,abus_tile_readback_netlist,)
 	HANDOFF_TOP=abus_tile HANDOFF_LEF=$(HANDOFF_TILE)/abus_tile.lef HANDOFF_SUPPLY_LAYER=$(HANDOFF_TILE_SUPPLY_LAYER) \
 	  HANDOFF_PORTS=$(HANDOFF_WORK)/abus_tile.ports HANDOFF_SETTINGS=flow/tile/settings.tcl HANDOFF_BUMP_MAP= \
+	  HANDOFF_KEEP_OUTS= \
 	  HANDOFF_LIBS="$(HANDOFF_TILE_LIBS)" \
 	  $(call HANDOFF_SESSION,readback_views,abus_tile_readback_views,)
 	cat $(HANDOFF_LOGS)/abus_tile_readback_*.log | grep '^readback:' > $@.tmp
@@ -168,6 +175,8 @@ $(HANDOFF_LOGS)/abus_top.readback: $(HANDOFF_TOP_VIEWS) $(HANDOFF_TILE)/abus_til
 	  $(call HANDOFF_SESSION,readback_netlist,abus_top_readback_netlist,)
 	HANDOFF_TOP=abus_top HANDOFF_LEF=$(HANDOFF_TOP)/abus_top.lef HANDOFF_SUPPLY_LAYER=$(HANDOFF_TOP_SUPPLY_LAYER) \
 	  HANDOFF_PORTS=$(HANDOFF_WORK)/abus_top.ports HANDOFF_SETTINGS= HANDOFF_BUMP_MAP=$(HANDOFF_TOP)/abus_top_bumps.csv \
+	  HANDOFF_KEEP_OUTS=$(HANDOFF_TOP_KEEP_OUTS) HANDOFF_KEEP_OUT_LAYERS='$(HANDOFF_TOP_KEEP_OUT_LAYERS)' \
+	  HANDOFF_KEEP_OUT_COUNT=$(HANDOFF_TILE_COUNT) \
 	  HANDOFF_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_TOP)/abus_top_$(corner).lib)" \
 	  $(call HANDOFF_SESSION,readback_views,abus_top_readback_views,)
 	cat $(HANDOFF_LOGS)/abus_top_readback_*.log | grep '^readback:' > $@.tmp
@@ -184,3 +193,19 @@ $(HANDOFF_LOGS)/gds.readback: $(HANDOFF_TILE)/abus_tile.gds $(HANDOFF_TOP)/abus_
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
+
+# The read-back's bad input: the top's LEF with its keep-outs obstructed
+HANDOFF_CLOSED_DIR := $(HANDOFF_DIR)/closed
+
+.PHONY: handoff-readback-closed
+handoff-readback-closed: $(HANDOFF_LOGS)/abus_top.readback
+	mkdir -p $(HANDOFF_CLOSED_DIR)
+	awk -f tests/cases/handoff_keep_outs_closed.awk $(HANDOFF_TOP)/abus_top.lef > $(HANDOFF_CLOSED_DIR)/abus_top.lef
+	if HANDOFF_TOP=abus_top HANDOFF_LEF=$(HANDOFF_CLOSED_DIR)/abus_top.lef HANDOFF_SUPPLY_LAYER=$(HANDOFF_TOP_SUPPLY_LAYER) \
+	  HANDOFF_PORTS=$(HANDOFF_WORK)/abus_top.ports HANDOFF_SETTINGS= HANDOFF_BUMP_MAP= \
+	  HANDOFF_KEEP_OUTS=$(HANDOFF_TOP_KEEP_OUTS) HANDOFF_KEEP_OUT_LAYERS='$(HANDOFF_TOP_KEEP_OUT_LAYERS)' \
+	  HANDOFF_KEEP_OUT_COUNT=$(HANDOFF_TILE_COUNT) HANDOFF_LIBS= \
+	  openroad -no_init -threads 1 -exit scripts/handoff/readback_views.tcl > $(HANDOFF_CLOSED_DIR)/readback.log 2>&1; then \
+	  cat $(HANDOFF_CLOSED_DIR)/readback.log; echo "handoff-readback-closed: the read-back passed obstructed keep-outs"; exit 1; \
+	fi
+	grep 'reaches into the keep-out' $(HANDOFF_CLOSED_DIR)/readback.log || { cat $(HANDOFF_CLOSED_DIR)/readback.log; exit 1; }

@@ -77,6 +77,80 @@ if {$::env(HANDOFF_BUMPS) eq ""} {
   puts "abstract: [llength $bumps] bumps in ${name}_bumps.csv"
 }
 
+# Notch keep-outs
+# The top's floorplan obstructs each keep-out on every layer below its own
+# grid, and whatever sits in a notch may use those layers there, so the
+# abstract leaves them open. A keep-out is a box that is obstructed on each of
+# those layers.
+set keep_out_layers $::env(HANDOFF_KEEP_OUT_LAYERS)
+set keep_outs {}
+if {$keep_out_layers ne ""} {
+  set layer_boxes [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict lappend layer_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [[$box getTechLayer] getName]
+  }
+  dict for {box layers} $layer_boxes {
+    set missing [lmap layer $keep_out_layers { expr {$layer in $layers ? [continue] : $layer} }]
+    if {[llength $missing] == 0} {
+      lappend keep_outs $box
+    }
+  }
+  if {[llength $keep_outs] == 0} {
+    error "no box is obstructed on each of $keep_out_layers"
+  }
+  set csv [open $work/${name}_keep_outs.csv w]
+  puts $csv "x1_um,y1_um,x2_um,y2_um"
+  foreach box [lsort -index 0 -integer [lsort -index 1 -integer $keep_outs]] {
+    puts $csv [join [lmap value $box { microns $value }] ,]
+  }
+  close $csv
+  puts "abstract: [llength $keep_outs] keep-outs left open on $keep_out_layers"
+}
+
+# The die less the keep-outs, as rectangles: the columns between the
+# keep-outs' x edges, each cut at their y edges, then joined across columns
+# where they agree in y.
+proc open_cover {die keep_outs} {
+  lassign $die die_x1 die_y1 die_x2 die_y2
+  set xs [list $die_x1 $die_x2]
+  foreach box $keep_outs {
+    lappend xs [lindex $box 0] [lindex $box 2]
+  }
+  set xs [lsort -unique -integer $xs]
+  set rects {}
+  foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+    set cuts {}
+    foreach box $keep_outs {
+      lassign $box box_x1 box_y1 box_x2 box_y2
+      if {$box_x1 <= $x1 && $box_x2 >= $x2} {
+        lappend cuts [list $box_y1 $box_y2]
+      }
+    }
+    set y $die_y1
+    foreach cut [lsort -index 0 -integer $cuts] {
+      if {[lindex $cut 0] > $y} {
+        lappend rects [list $x1 $y $x2 [lindex $cut 0]]
+      }
+      set y [expr {max($y, [lindex $cut 1])}]
+    }
+    if {$y < $die_y2} {
+      lappend rects [list $x1 $y $x2 $die_y2]
+    }
+  }
+  set joined {}
+  foreach rect [lsort -index 1 -integer [lsort -index 3 -integer [lsort -index 0 -integer $rects]]] {
+    set last [lindex $joined end]
+    if {$last ne "" && [lindex $last 2] == [lindex $rect 0] && [lindex $last 1] == [lindex $rect 1]
+        && [lindex $last 3] == [lindex $rect 3]} {
+      lset joined end 2 [lindex $rect 2]
+    } else {
+      lappend joined $rect
+    }
+  }
+  return $joined
+}
+
 # Every layer that the block uses is covered whole, the tile's notch included.
 set raw $work/${name}_raw.lef
 write_abstract_lef -bloat_occupied_layers $raw
@@ -87,7 +161,27 @@ close $input
 set lef [open $out/$name.lef w]
 set skipping ""
 set written 0
+set obstruction_layer ""
+set opened 0
 foreach line $lines {
+  if {[llength $keep_outs] > 0 && [regexp {^\s+LAYER (\S+) ;$} $line -> layer]} {
+    set obstruction_layer [expr {$written && $layer in $keep_out_layers ? $layer : ""}]
+    if {$obstruction_layer ne ""} {
+      puts $lef $line
+      set die [$block getDieArea]
+      foreach rect [open_cover [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $keep_outs] {
+        puts $lef [rect_line {*}$rect]
+      }
+      incr opened
+      continue
+    }
+  }
+  if {$obstruction_layer ne ""} {
+    if {[regexp {^\s+RECT } $line]} {
+      continue
+    }
+    set obstruction_layer ""
+  }
   if {$skipping ne ""} {
     if {$line eq "  END $skipping"} {
       set skipping ""
@@ -118,6 +212,9 @@ foreach line $lines {
 close $lef
 if {!$written} {
   error "$raw has no OBS section to put the supply pins before"
+}
+if {[llength $keep_outs] > 0 && $opened != [llength $keep_out_layers]} {
+  error "$raw obstructs $opened of the keep-out layers $keep_out_layers"
 }
 foreach net {VDD VSS} {
   set shapes [llength [concat {*}[dict get $ports $net]]]

@@ -74,6 +74,55 @@ if {$::env(HANDOFF_SETTINGS) ne ""} {
   puts "readback: LEF notch [lmap value $notch { expr {$value / double($dbu)} }] um obstructed on M1 to $max_routing_layer"
 }
 
+# Notch keep-outs of the top, open on every layer below its grid and covered
+# everywhere else
+if {$::env(HANDOFF_KEEP_OUTS) ne ""} {
+  set input [open $::env(HANDOFF_KEEP_OUTS)]
+  set lines [split [string trim [read $input]] \n]
+  close $input
+  if {[lindex $lines 0] ne "x1_um,y1_um,x2_um,y2_um"} {
+    error "keep-out list header is '[lindex $lines 0]'"
+  }
+  set keep_outs {}
+  foreach line [lrange $lines 1 end] {
+    set box [lmap value [split $line ,] { expr {round($value * $dbu)} }]
+    if {[llength $box] != 4} {
+      error "keep-out line '$line' does not parse"
+    }
+    lappend keep_outs $box
+  }
+  if {[llength $keep_outs] != $::env(HANDOFF_KEEP_OUT_COUNT)} {
+    error "[llength $keep_outs] keep-outs listed, $::env(HANDOFF_KEEP_OUT_COUNT) expected"
+  }
+  set keep_out_area 0
+  foreach box $keep_outs {
+    lassign $box x1 y1 x2 y2
+    set keep_out_area [expr {$keep_out_area + double($x2 - $x1) * ($y2 - $y1)}]
+  }
+  set open_area [expr {double([$master getWidth]) * [$master getHeight] - $keep_out_area}]
+  foreach layer_name $::env(HANDOFF_KEEP_OUT_LAYERS) {
+    set layer [[$db getTech] findLayer $layer_name]
+    set area 0
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      set area [expr {$area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+      foreach keep_out $keep_outs {
+        lassign $keep_out x1 y1 x2 y2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          error "an obstruction on $layer_name reaches into the keep-out [lmap value $keep_out { expr {$value / double($dbu)} }] um"
+        }
+      }
+    }
+    if {abs($area - $open_area) > 1.0} {
+      error [format "obstructions on %s cover %.3f um2 outside the keep-outs, which have %.3f um2" $layer_name \
+        [expr {$area / $dbu / $dbu}] [expr {$open_area / $dbu / $dbu}]]
+    }
+  }
+  puts "readback: LEF [llength $keep_outs] keep-outs open and the rest obstructed on $::env(HANDOFF_KEEP_OUT_LAYERS)"
+}
+
 # Bump map: each bump has exactly one supply port, inside its landing
 if {$::env(HANDOFF_BUMP_MAP) ne ""} {
   set input [open $::env(HANDOFF_BUMP_MAP)]
