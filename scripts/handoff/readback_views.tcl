@@ -74,17 +74,22 @@ if {$::env(HANDOFF_SETTINGS) ne ""} {
   puts "readback: LEF notch [lmap value $notch { expr {$value / double($dbu)} }] um obstructed on M1 to $max_routing_layer"
 }
 
+# The rows of a CSV file below its header, which must be the one given
+proc csv_rows {path header what} {
+  set input [open $path]
+  set lines [split [string trim [read $input]] \n]
+  close $input
+  if {[lindex $lines 0] ne $header} {
+    error "$what header is '[lindex $lines 0]'"
+  }
+  return [lrange $lines 1 end]
+}
+
 # Notch keep-outs of the top, open on every layer below its grid and covered
 # everywhere else
 if {$::env(HANDOFF_KEEP_OUTS) ne ""} {
-  set input [open $::env(HANDOFF_KEEP_OUTS)]
-  set lines [split [string trim [read $input]] \n]
-  close $input
-  if {[lindex $lines 0] ne "x1_um,y1_um,x2_um,y2_um"} {
-    error "keep-out list header is '[lindex $lines 0]'"
-  }
   set keep_outs {}
-  foreach line [lrange $lines 1 end] {
+  foreach line [csv_rows $::env(HANDOFF_KEEP_OUTS) "x1_um,y1_um,x2_um,y2_um" "keep-out list"] {
     set box [lmap value [split $line ,] { expr {round($value * $dbu)} }]
     if {[llength $box] != 4} {
       error "keep-out line '$line' does not parse"
@@ -125,14 +130,8 @@ if {$::env(HANDOFF_KEEP_OUTS) ne ""} {
 
 # Bump map: each bump has exactly one supply port, inside its landing
 if {$::env(HANDOFF_BUMP_MAP) ne ""} {
-  set input [open $::env(HANDOFF_BUMP_MAP)]
-  set lines [split [string trim [read $input]] \n]
-  close $input
-  if {[lindex $lines 0] ne "net,x_um,y_um,landing_um,layer"} {
-    error "bump map header is '[lindex $lines 0]'"
-  }
   set bumps 0
-  foreach line [lrange $lines 1 end] {
+  foreach line [csv_rows $::env(HANDOFF_BUMP_MAP) "net,x_um,y_um,landing_um,layer" "bump map"] {
     if {![regexp {^(VDD|VSS),([0-9.]+),([0-9.]+),([0-9.]+),(\w+)$} $line -> net x y landing layer]} {
       error "bump map line '$line' does not parse"
     }

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# own-timing-flat: setup at SS and hold at FF across both levels, modes func and shift (OpenSTA)
+# own-timing-flat: setup at SS and hold at SS and FF across both levels, modes func and shift (OpenSTA)
 # usage: flat_timing.sh WORK_DIR
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -25,6 +25,7 @@ mkdir -p "$work"
 echo "flat: top $FLAT_TOP_NETLIST, tile $FLAT_TILE_NETLIST"
 
 failures=0
+checks=0
 for mode in func shift; do
   for corner in SS FF; do
     log=$work/${mode}_$corner.log
@@ -44,23 +45,30 @@ for mode in func shift; do
       exit 1
     fi
 
-    # setup is judged at SS and hold at FF
-    judged=$([[ $corner == SS ]] && echo setup || echo hold)
-    grep -E "^flat: $mode $corner ((setup|hold) wns|$judged worst path)" "$log"
+    # setup is judged at SS, hold at SS and FF
+    judged_checks=$([[ $corner == SS ]] && echo "setup hold" || echo hold)
+    grep -E "^flat: $mode $corner ((setup|hold) wns|(${judged_checks// /|}) worst path)" "$log"
     grep -m 1 'unannotated drivers' "$log" | sed "s/^/flat: $mode $corner parasitics: /"
     grep "^flat: $mode $corner domains:" "$log"
-    slack=$(awk -v check="$judged" '$4 == check && $6 == "slack" { print $7 }' "$log")
-    if awk -v slack="$slack" 'BEGIN { exit !(slack < 0) }'; then
-      echo "flat: $mode $corner $judged misses by $slack ps"
-      failures=$((failures + 1))
-    fi
+    for judged in $judged_checks; do
+      checks=$((checks + 1))
+      slack=$(awk -v check="$judged" '$4 == check && $6 == "slack" { print $7 }' "$log")
+      if [[ -z $slack ]]; then
+        verdict="FAIL (no $judged slack in the $mode session at $corner)"
+        exit 1
+      fi
+      if awk -v slack="$slack" 'BEGIN { exit !(slack < 0) }'; then
+        echo "flat: $mode $corner $judged misses by $slack ps"
+        failures=$((failures + 1))
+      fi
+    done
   done
 done
 
 if [[ $parasitics -eq 0 ]]; then
   verdict="FAIL (timed without parasitics, so the figures are no sign-off)"
 elif [[ $failures -ne 0 ]]; then
-  verdict="FAIL (checks missed: $failures of 4)"
+  verdict="FAIL (checks missed: $failures of $checks)"
 else
   verdict="PASS"
 fi
