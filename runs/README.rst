@@ -548,3 +548,14 @@ something has its own record in this folder.
      - \-
      - \-
      - ``top-clock-1.2``
+   * - top-axi-reset
+     - 583a446
+     - tile, top
+     - whole run with the AXI reset mend: both levels signed off (tile 28 checks, top 30 with ``--record``); flat hold +36.6 ps at SS and +6.3 ps at FF (``func``); 707 hold buffers at the top; tile pins 11.4 ps apart at FF after routing
+     - +126.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 67,174
+     - ``top-axi-reset``

@@ -17,16 +17,16 @@ abus_tile,wire_length_um,161744
 abus_top,bench_beats_per_kcycle,990
 abus_top,bench_workload_end_ns,18609
 abus_top,bench_workload_start_ns,6205
-abus_top,cell_area_um2,816.48
+abus_top,cell_area_um2,804.349
 abus_top,core_area_um2,66904.7
 abus_top,die_area_um2,67174
-abus_top,excepted_endpoints,232
+abus_top,excepted_endpoints,242
 abus_top,exceptions,6
-abus_top,hold_slack_ns,0.008565
+abus_top,hold_slack_ns,0.006154
 abus_top,max_delays_ns,3
 abus_top,period_ns,1
-abus_top,power_mw,65.4001
-abus_top,setup_slack_ns,0.11461
-abus_top,synth_cells,2019
+abus_top,power_mw,64.8219
+abus_top,setup_slack_ns,0.126299
+abus_top,synth_cells,2025
 abus_top,timed_endpoints,16638
-abus_top,wire_length_um,121773
+abus_top,wire_length_um,121500

@@ -50,9 +50,10 @@ it must reproduce. Its whole release run was not repeated.
 ## Since release 1.1
 
 The checkout holds the flow of the coming release 1.2, which redesigns the
-top's `core_clk` for the tiles. Release 1.2 has not been built: its figures
-below come from one whole run in a working build, `top-clock-1.2`
-(`runs/top-clock-1.2.rst`), which is not a release run.
+top's `core_clk` for the tiles, and three mends made after it. Release 1.2
+has not been built. The figures below and in the targets table marked
+`top-axi-reset` come from one whole run of both levels in a working build
+(`runs/top-axi-reset.rst`), which is not a release run.
 
 - The tiles' views carry derated setup and hold arcs, and the views step
   writes the tile's mean register insertion beside each Liberty
@@ -70,23 +71,35 @@ below come from one whole run in a working build, `top-clock-1.2`
   made it).
 - The configuration testbench checks that every valid of the configuration
   path is low in reset.
+- AXI reset: the bridge's three ready and two response valid registers are
+  low from the first edge that samples `axi_rst_n` low, so no handshake
+  completes that the bridge's reset then discards (`doc/interface.rst`, AXI
+  reset alone). `tests/abus_axi_reset_tb.sv` is an extra bench for it. Since
+  the reset synchronizer's first stage now also feeds those registers,
+  sign-off's `crossings` takes `axi_rst_n` on its written reason (scheme
+  `other`) and does not verify its structure (`doc/specification.rst`,
+  resets).
+- The top's hand-off abstract leaves the eight notch keep-outs open on M1 to
+  M7, and the read-back fails when one is obstructed
+  (`make handoff-readback-closed`).
+- `own-timing-flat` judges hold at SS as well as at FF, in both modes.
 
-In `top-clock-1.2` the tile pins came within 0.7 ps of each other at the
-clock-tree stage, with 139 clock buffers and 121 hold buffers against
-release 1.1's 220 and 206, and the ECO's trim brought the spine to 0.2 ps of
-the tiles' mean at FF and needed 2 hold buffers. Two targets of the redesign
-are missed in that run. After routing, the west half of the tile branch
-arrives 11 ps after the east half at FF, so five tiles lie 5.4 to 5.9 ps
-from the spine (bound 5 ps), and the route stage's hold repair brought the
-top to 1,730 hold buffers against release 1.1's 821, most of them on the
-west tiles' core inputs. The top of that run has not been signed off.
-With the flow's own SPEF of the top, `own-timing-flat` passes with +5.7 ps
-of flat hold at FF in `func` and +12.0 ps in `shift` (release 1.1: +3.1 and
-+4.4 ps), and `own-clock` fails its new bounds: pins 11.9 ps apart at FF,
-tiles -5.9 to +5.9 ps from the spine (`signoff/pending`). Mutant 90 still
-survives in sign-off's own draw at the top, which flattens the design, so
-the testbench's checker bound into `abus_tile` cannot see it there; it fails
-the same change made by hand in the RTL.
+In `top-axi-reset` both levels pass sign-off: the tile unchanged (28
+checks, its figures as recorded) and the top (29 checks) in the run with
+`--record` that renewed the top's figures in `runs/signoff.csv`, after a run
+without it had failed only `record`: 242 excepted endpoints against 232, with
+the new paths from `axi_rst_n` in the bridge. The top's setup is +126.3 ps at SS
+and its hold +6.2 ps at FF (release 1.1: +115.1 and +10.7 ps). Flat timing of
+the whole bus keeps +36.6 ps of hold at SS and +6.3 ps at FF in `func`,
++37.9 and +5.6 ps in `shift`. The top has 707 hold buffers (release 1.1:
+821). At the clock-tree stage the tile pins came within 0.7 ps of each other,
+but on the detailed routes the west half of the tile branch arrives late
+again: with sign-off's parasitics the pins spread 10.7 ps at FF (12.4 ps at
+SS) and the tiles lie -5.3 to +5.7 ps from the spine at FF, so `own-clock`
+fails its bounds (`signoff/pending`). Mutant 90
+still survives in sign-off's own draw at the top, which flattens the design,
+so the testbench's checker bound into `abus_tile` cannot see it there; it
+fails the same change made by hand in the RTL.
 
 ## Release 1.1
 
@@ -214,32 +227,33 @@ replaced as above.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS with the release bars | tile PASS (28 checks), top PASS (30 checks), power over the full-rate window | `release-1.1` |
-| own checks | all pass | 8 of 8 | `release-1.1` |
-| setup at SS, `func` (1.0 ns) | WNS 0 | tile +25.6 ps, top +115.1 ps; TNS 0 | `release-1.1` |
-| setup at SS, `shift` (10 ns) | WNS 0 | tile +7,668 ps, top +494 ps | `release-1.1` |
-| hold at FF, both modes | 0 | tile +11.1 ps, top +10.7 ps | `release-1.1` |
-| hold at FF, flat timing of the whole bus | 0 | +3.1 ps (`func`), +4.4 ps (`shift`) | `release-1.1` (`own-timing-flat`) |
+| sign-off, both levels | SIGNOFF PASS with the release bars | tile PASS (28 checks), top PASS (29 checks; `record` not applicable in the run with `--record` that renewed the top's figures); the release bars were not applied in this run | `top-axi-reset` |
+| own checks | all pass | 7 of 8: `own-clock` misses its tile balance bounds (`signoff/pending`) | `top-axi-reset` |
+| setup at SS, `func` (1.0 ns) | WNS 0 | tile +25.6 ps, top +126.3 ps; TNS 0 | `top-axi-reset` |
+| setup at SS, `shift` (10 ns) | WNS 0 | tile +7,668 ps, top +498 ps | `top-axi-reset` |
+| hold at FF, both modes | 0 | tile +11.1 ps, top +6.2 ps | `top-axi-reset` |
+| hold at SS, both modes | 0 | tile +33.2 ps, top +38.2 ps | `top-axi-reset` |
+| hold, flat timing of the whole bus | 0 at SS and at FF | SS +36.6 ps (`func`), +37.9 ps (`shift`); FF +6.3 ps (`func`), +5.6 ps (`shift`) | `top-axi-reset` (`own-timing-flat`) |
 | `axi_clk` registers against their `core_clk` partners | levelled | -7.3 ps at SS, -4.8 ps at FF | `release-1.1`, top's final stage |
-| throughput | at least 980 beats per 1,000 cycles | 990 | bench `test=workload`, `release-1.1` |
+| throughput | at least 980 beats per 1,000 cycles | 990 | bench `test=workload`, `top-axi-reset` |
 | uncontended grant | at most 5 cycles | 4 (own-tile write 9 cycles after the take) | bench `test=latency`, in `release-1.1`'s sign-off runs |
 | tile crossing | exactly 1 cycle | 1, every captured beat | bench, in `release-1.1`'s sign-off runs |
-| DRC violations | 0 | tile 0, top 0 | `release-1.1` |
-| router violations | 0 | tile 0, top 0 | `release-1.1` |
+| DRC violations | 0 | tile 0, top 0 | `top-axi-reset` |
+| router violations | 0 | tile 0, top 0 | `top-axi-reset` |
 | die area | tile at most 6,803 um2, top at most 67,200 um2 | 6,802.4 um2, 67,174 um2 | signoff `goals`, `release-1.1` |
 | tile cells | 19,000 planned | 19,510 after synthesis, 21,706 routed | `release-1.1` |
 | top cells | 10,000 planned | 2,019 after synthesis, 8,174 routed (port, hold and clock buffers); see `doc/specification.rst` | `release-1.1` |
 | tile utilization | 52% | 51.0% of the L after placement (taps aside) | `release-1.1` (`own-floorplan-top`) |
 | channels between tiles | at most 10 um | 3.984 um | `release-1.1` (`own-floorplan-top`) |
 | SLVT share | at most 32% of cells | tile 18.0% of 21,706, top 7.7% of 8,174 | `release-1.1` |
-| power at SS, `test=workload`, full-rate window | tile at most 9.5 mW, clock network 3.6 mW; top at most 80 mW | tile 7.72 mW, clock network 1.67 mW; top 65.4 mW, 61.7 mW of it in the tiles | `release-1.1` |
-| static IR drop in the tile, 1x | 0.8% per rail | VDD 0.418%, VSS 0.388% | `release-1.1` |
-| static IR drop, bumps to tile pins, 1x | 1.6% per rail | VDD 0.651%, VSS 0.539% | `release-1.1` |
-| IR drop, bump to tile cell, 1.25x | 3% per rail | VDD 0.81%, VSS 0.77% (worst instance), at 1.25 times the windowed power | `release-1.1` (`own-ir`) |
-| grid after routing | not thinned | every grid shape unchanged at both levels | `release-1.1` (`own-grid`) |
-| hand-off views | built and read back | 21 views, both levels | `release-1.1` (`make handoff`) |
-| mutants | 85% of 30, 70% of 20 in control | locked bench at the release: tile 28 of 30 and 18 of 20, top 29 of 30 and 18 of 20; with `tests/abus_config_tb.sv`: tile 30 and 20, top 30 and 19 | signoff `mutants`, `release-1.1` |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage`, `release-1.1` |
+| power at SS, `test=workload`, full-rate window | tile at most 9.5 mW, clock network 3.6 mW; top at most 80 mW | tile 7.72 mW; top 64.8 mW, 61.7 mW of it in the tiles, top clock network 0.854 mW | `top-axi-reset` (tile clock network 1.67 mW in `release-1.1`) |
+| static IR drop in the tile, 1x | 0.8% per rail | VDD 0.418%, VSS 0.388% | `top-axi-reset` |
+| static IR drop, bumps to tile pins, 1x | 1.6% per rail | VDD 0.549%, VSS 0.539% (the worst points are top cells) | `top-axi-reset` |
+| IR drop, bump to tile cell, 1.25x | 3% per rail | VDD 0.81%, VSS 0.77% (worst instance), at 1.25 times the windowed power | `top-axi-reset` (`own-ir`) |
+| grid after routing | not thinned | every grid shape unchanged at both levels | `top-axi-reset` (`own-grid`) |
+| hand-off views | built and read back | 21 views, both levels; the top's eight keep-outs open on M1 to M7 | `top-axi-reset` (`make handoff`) |
+| mutants | 85% of 30, 70% of 20 in control | locked bench at the release: tile 28 of 30 and 18 of 20, top 29 of 30 and 18 of 20 (`release-1.1`); with the extra benches: tile 30 and 20, top 30 and 19 (`top-axi-reset`) | signoff `mutants` |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff `coverage`, `top-axi-reset` |
 | CI time | about 20 minutes | 12 min 59 s on a clean clone of `e41f911`, 8 of 8 | CI |
 
 The worst setup and hold paths of each level and mode are in `runs/paths/`.
@@ -253,8 +267,9 @@ its cell area, hold slack and power within them).
 
 ## Closed and open
 
-Closed: every check of `signoff` at both levels, with the release bars, and
-every own check. The first whole runs missed hold between the top's clock
+Closed: every check of `signoff` at both levels (with the release bars in
+`release-1.1`), and every own check but `own-clock`'s tile balance, a target
+of the coming release. The first whole runs missed hold between the top's clock
 domains, which the levelled `axi_clk` tree mended
 (`runs/top-axi-balance.rst`); the tile's hold buffers fell from 3,630 to
 1,151 once the scan chains followed the clock tree
@@ -263,42 +278,42 @@ databases (`runs/top-eco.rst`).
 
 Open, none of them a sign-off miss:
 
-- Hold margins fell in release 1.1, though every one stays above zero: the
-  tile keeps +11.1 ps (release 1.0.1: +11.6), the top +10.7 ps (+11.1) and
-  flat timing of the whole bus +3.1 ps (+4.6), on u_tile1's core inputs,
-  whose registers the top's tree clocks 14 ps after the spine's at FF. The
-  tiles' views read those inputs' hold about 13 ps better than flat timing
-  does, which the top's ECO covers with a 16 ps hold margin
-  (`runs/release-1.1.rst`). The margin answers the symptom: `u_tile1` is late
-  because the tree builder clusters tile clock pins with the spine's gates
-  and delays the shared leaf for the gate. Keeping the tiles off those leaves
-  was not tried.
+- Hold margins are small, though every one stays above zero: in
+  `top-axi-reset` the tile keeps +11.1 ps, the top +6.2 ps (on
+  `seq_layer_end`'s input) and flat timing of the whole bus +6.3 ps at FF
+  (release 1.1: +11.1, +10.7 and +3.1 ps).
+- The tile branch of the top's clock is matched at the clock-tree stage
+  (0.7 ps) but not on the detailed routes, where its west half arrives about
+  11 ps after the east half at FF, in `top-clock-1.2` and again in
+  `top-axi-reset`. `own-clock` fails its bounds on it (`signoff/pending`).
+  What makes the router take the west half off M6 was not found.
+- Sign-off's `crossings` takes `axi_rst_n` on its written reason and does not
+  verify its structure, since the synchronizer's first stage also feeds the
+  AXI bridge's five handshake registers. The outcomes are checked by
+  `tests/abus_axi_reset_tb.sv` in simulation, without metastability.
 - The tile's base registers see 53.0 ps of clock slew at TT, against a limit
   of 60 ps, behind ICGx6p67DC gates with no buffer.
 - At a release the locked testbench alone lets through two mutants in the
-  tile and one at the top (28 of 30, 18 of 20; 29 of 30, 18 of 20), above the
-  bars. `tests/abus_config_tb.sv` catches all but one outside a release: tile
-  6's `rvalid_q` with its reset value inverted, which raises `cfg_rvalid`
-  only while the register block is itself in reset. That it changes no
-  output was reasoned and simulated, not proved.
-- The top's 86 `core_clk` delay buffers (BUFx12f, 0.65 mW) form chains ahead
-  of the register tree and of each configuration bus gate; one chain shared
-  by the gates was not tried. The table entry gates stay SLVT, although they
-  never toggle in the window.
-- An ECO that reroutes any net costs nearly a full route: 95 minutes for 187
+  tile and one at the top (28 of 30, 18 of 20; 29 of 30, 18 of 20 in
+  `release-1.1`), above the bars. The extra benches catch all but one outside
+  a release: tile 6's `rvalid_q` with its reset value inverted (mutant 90),
+  which raises `cfg_rvalid` only while the register block is itself in reset;
+  sign-off's draw at the top flattens the design, so the checker bound into
+  `abus_tile` cannot see it there.
+- An ECO that reroutes any net costs much of a route: 95 minutes for 187
   hold buffers in the tile of release 1.0.1, 18 minutes for the top's 180 in
-  release 1.1. Vt swaps, which touch no wire, avoid the router.
-- The router's checker read 320 (tile) and 68 (top) markers in each stored
-  routed database of release 1.0.1, most of them on one net's own shapes; it
-  was not run on release 1.1's (`runs/tile-route-time.rst`).
+  release 1.1, and 25 minutes for 4 nets in `top-axi-reset`. Vt swaps, which
+  touch no wire, avoid the router.
+- The router's checker read 258 (tile) and 46 (top) markers in the stored
+  routed databases of `top-clock-1.2`, most of them on one net's own shapes
+  (`runs/top-clock-1.2.rst`).
 - The `axi_clk` chain is sized on the clock stage's wire estimates (M7); the
   route stage does not level the two domains again.
 - `own-timing-flat` reports 55 drivers without parasitics: 23 unread AXI
-  inputs and, in each tile, four nets with a single pin (`RSZ-0104`). The
-  dummy clock loads that made up most of release 1.0.1's 2,797 are gone.
-- In the top's GDS, 124 cells that both the kit's GDS and the tile's carry
-  have their shapes twice (132 in release 1.0.1); the shapes coincide and DRC
-  and LVS pass.
+  inputs and, in each tile, four nets with a single pin (`RSZ-0104`).
+- Release 1.1's top GDS has 124 cells with their shapes twice; the
+  checkout's merge defines each cell once (0 of 183 cells doubled in
+  `top-axi-reset`).
 - The comment in `flow/top/pdn.tcl` on where the M9 groups sit is 0.8 um off
   the drawn straps; `doc/power_grid.rst` gives the drawn positions.
 - `scripts/release.sh` and `scripts/signoff_all.sh` each define the same
