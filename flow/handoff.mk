@@ -26,6 +26,9 @@ HANDOFF_TOP_SUPPLY_LAYER := M9
 # and its abstract leaves them open there.
 HANDOFF_TOP_KEEP_OUT_LAYERS := M1 M2 M3 M4 M5 M6 M7
 HANDOFF_TOP_KEEP_OUTS := $(HANDOFF_WORK)/abus_top_keep_outs.csv
+# what the top's read-back of its LEF is given of them
+HANDOFF_TOP_KEEP_OUT_CHECK := HANDOFF_KEEP_OUTS=$(HANDOFF_TOP_KEEP_OUTS) \
+  HANDOFF_KEEP_OUT_LAYERS='$(HANDOFF_TOP_KEEP_OUT_LAYERS)' HANDOFF_KEEP_OUT_COUNT=$(HANDOFF_TILE_COUNT)
 
 HANDOFF_TILE_DB := $(HANDOFF_TILE_BUILD)/6_final.odb
 HANDOFF_TILE_SPEF := $(HANDOFF_TILE_BUILD)/6_final.spef
@@ -175,8 +178,7 @@ $(HANDOFF_LOGS)/abus_top.readback: $(HANDOFF_TOP_VIEWS) $(HANDOFF_TILE)/abus_til
 	  $(call HANDOFF_SESSION,readback_netlist,abus_top_readback_netlist,)
 	HANDOFF_TOP=abus_top HANDOFF_LEF=$(HANDOFF_TOP)/abus_top.lef HANDOFF_SUPPLY_LAYER=$(HANDOFF_TOP_SUPPLY_LAYER) \
 	  HANDOFF_PORTS=$(HANDOFF_WORK)/abus_top.ports HANDOFF_SETTINGS= HANDOFF_BUMP_MAP=$(HANDOFF_TOP)/abus_top_bumps.csv \
-	  HANDOFF_KEEP_OUTS=$(HANDOFF_TOP_KEEP_OUTS) HANDOFF_KEEP_OUT_LAYERS='$(HANDOFF_TOP_KEEP_OUT_LAYERS)' \
-	  HANDOFF_KEEP_OUT_COUNT=$(HANDOFF_TILE_COUNT) \
+	  $(HANDOFF_TOP_KEEP_OUT_CHECK) \
 	  HANDOFF_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_TOP)/abus_top_$(corner).lib)" \
 	  $(call HANDOFF_SESSION,readback_views,abus_top_readback_views,)
 	cat $(HANDOFF_LOGS)/abus_top_readback_*.log | grep '^readback:' > $@.tmp
@@ -203,8 +205,7 @@ handoff-readback-closed: $(HANDOFF_LOGS)/abus_top.readback
 	awk -f tests/cases/handoff_keep_outs_closed.awk $(HANDOFF_TOP)/abus_top.lef > $(HANDOFF_CLOSED_DIR)/abus_top.lef
 	if HANDOFF_TOP=abus_top HANDOFF_LEF=$(HANDOFF_CLOSED_DIR)/abus_top.lef HANDOFF_SUPPLY_LAYER=$(HANDOFF_TOP_SUPPLY_LAYER) \
 	  HANDOFF_PORTS=$(HANDOFF_WORK)/abus_top.ports HANDOFF_SETTINGS= HANDOFF_BUMP_MAP= \
-	  HANDOFF_KEEP_OUTS=$(HANDOFF_TOP_KEEP_OUTS) HANDOFF_KEEP_OUT_LAYERS='$(HANDOFF_TOP_KEEP_OUT_LAYERS)' \
-	  HANDOFF_KEEP_OUT_COUNT=$(HANDOFF_TILE_COUNT) HANDOFF_LIBS= \
+	  $(HANDOFF_TOP_KEEP_OUT_CHECK) HANDOFF_LIBS= \
 	  openroad -no_init -threads 1 -exit scripts/handoff/readback_views.tcl > $(HANDOFF_CLOSED_DIR)/readback.log 2>&1; then \
 	  cat $(HANDOFF_CLOSED_DIR)/readback.log; echo "handoff-readback-closed: the read-back passed obstructed keep-outs"; exit 1; \
 	fi

@@ -91,8 +91,13 @@ if {$keep_out_layers ne ""} {
     dict lappend layer_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [[$box getTechLayer] getName]
   }
   dict for {box layers} $layer_boxes {
-    set missing [lmap layer $keep_out_layers { expr {$layer in $layers ? [continue] : $layer} }]
-    if {[llength $missing] == 0} {
+    set on_each 1
+    foreach layer $keep_out_layers {
+      if {$layer ni $layers} {
+        set on_each 0
+      }
+    }
+    if {$on_each} {
       lappend keep_outs $box
     }
   }
@@ -151,6 +156,15 @@ proc open_cover {die keep_outs} {
   return $joined
 }
 
+# On the keep-out layers the obstruction is the die less the keep-outs.
+set cover_lines {}
+if {[llength $keep_outs] > 0} {
+  set die [$block getDieArea]
+  foreach rect [open_cover [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $keep_outs] {
+    lappend cover_lines [rect_line {*}$rect]
+  }
+}
+
 # Every layer that the block uses is covered whole, the tile's notch included.
 set raw $work/${name}_raw.lef
 write_abstract_lef -bloat_occupied_layers $raw
@@ -168,10 +182,7 @@ foreach line $lines {
     set obstruction_layer [expr {$written && $layer in $keep_out_layers ? $layer : ""}]
     if {$obstruction_layer ne ""} {
       puts $lef $line
-      set die [$block getDieArea]
-      foreach rect [open_cover [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $keep_outs] {
-        puts $lef [rect_line {*}$rect]
-      }
+      puts $lef [join $cover_lines \n]
       incr opened
       continue
     }
